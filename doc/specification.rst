@@ -44,19 +44,19 @@ The sizes below are fixed by the design. ``LOCK_DEPTH`` is a parameter of
 
 .. table:: Resources
 
-   ============================ ========= ================================================
-   Resource                     Count     Notes
-   ============================ ========= ================================================
-   write batch numbers          8         3 bits; allocated in order, freed in order when
-                                          the status flit is sent
-   read slots                   4         2 bits; allocated in order, freed in order when
-                                          the stamp flit and every read request have gone
-   op queue entries per bank    16        one per operation, and one for a batch end
-                                          that carries no operation of the bank
+   ============================ ========== ================================================
+   Resource                     Count      Notes
+   ============================ ========== ================================================
+   write batch numbers          8          3 bits; allocated in order, freed in order when
+                                           the status flit is sent
+   read slots                   4          2 bits; allocated in order, freed in order when
+                                           the stamp flit and every read request have gone
+   op queue entries per bank    16         one per operation, and one for a batch end
+                                           that carries no operation of the bank
    lock entries per bank        LOCK_DEPTH
-   staging slots per bank       64        one per written line
-   drain credits per bank       2         places in the receiver's drain buffer
-   ============================ ========= ================================================
+   staging slots per bank       64         one per written line
+   drain credits per bank       2          places in the receiver's drain buffer
+   ============================ ========== ================================================
 
 A write batch needs at most 15 lock entries and 8 staging slots in one
 bank, and a read header at most 8 op queue entries, all below the smallest
