@@ -246,3 +246,96 @@ The register port's request reaches ``clk`` through a two-flop
 synchronizer and its acknowledge returns the same way. Address, write data
 and read data cross in holding registers without reset, captured as
 qualified data.
+
+6. Floorplan
+============
+
+6.1 Bank partition
+------------------
+
+A bank is sized from its cells and macros together, because utilization
+counts the macros. The first estimate below is replaced by the figures of
+the first synthesis in the bank's implementation document.
+
+.. table:: Bank outline estimate
+
+   ========================================== ================
+   Item                                       Area (um2)
+   ========================================== ================
+   standard cells, scan included              about 4,100
+   four fakeregfile_128x64 (8.36 x 33.6 um)   1,124
+   two fakeram7_64x256 (33.25 x 46.8 um)      3,112
+   core at 54% utilization                    about 15,400
+   ========================================== ================
+
+At an aspect of 1.2:1 this gives about 136 by 114 um. The two staging
+memories stand one above the other on the east edge (93.6 um), with their
+pins facing west toward the lock table in the middle. The four version
+memories do not fit in one column (134.4 um against about 114), so they
+stand as two columns of two near the west edge, mirrored so that their pin
+edges face each other across a channel. Each macro has a keep-out that
+leaves room for about five hold buffers for each input pin. Every bank port
+is on the north edge except the drain input from the bank below, which is
+on the south edge under the drain output, so that a south bank's drain
+output meets the north bank's drain input across the middle channel. The
+bank's clock pin is at the middle of its north edge.
+
+6.2 Top level
+-------------
+
+The block is a 2:1 rectangle. The banks stand in two rows of four with
+channels of 12 um. The strip of top logic along the north edge carries the
+spine, the drain chain and the read data side by side. At its busiest cut,
+between the ``trsp_`` and ``mrd_`` pins, it carries about 2,100 east-west
+wires. The horizontal layers M2, M4 and M6 give about 44 usable tracks per
+um of height, so a strip of about 70 um keeps their use under 70%. A west
+margin of about 40 um holds the register port, resets, scan and clock
+entry and gives the 2:1 shape. The block is then about 620 by 310 um.
+
+The south-row banks are reached on M7 over the north-row banks. About 770
+signals (a spine copy and control) cross each north bank, about half of its
+usable M7 after the power straps. The south bank's drain is merged through
+the north bank instead of crossing it.
+
+7. Clocks
+=========
+
+``clk`` enters on the west edge. The top's trunk runs along the strip with
+equal wire length to every column, and each bank's clock pin lies at the
+middle of its north edge. The top's own registers are balanced to the
+banks' insertion delay, taken from the banks' timing views. ``reg_clk``
+clocks only the register port's own side, in the west margin. SRAM clock
+pins are on the register tree of their bank.
+
+8. Power
+========
+
+Banks carry their own grid up to M6, with M6 power pins in their abstract.
+M8 and M9 carry the top's mesh, joined to the banks' M6 straps through M7.
+The static IR drop limit of 2.5% per rail is shared as 1.0% inside a bank
+and 1.5% above it. Macro power is taken as 1.5 mW for each version memory
+and 3 mW for each staging memory.
+
+9. Test
+=======
+
+Scan is full, through mux-D scan flip-flops that replace the plain ones
+after the floorplan and are stitched by location after a first global
+placement. Each bank has four chains and the top eight, one of which holds
+the ``reg_clk`` domain alone. The reset synchronizers are left out of the
+chains, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Clock gates are integrated gating cells whose test enable is ``scan_en``.
+The scan cell has only an inverted output, so chains invert at every
+stage.
+
+10. Timing
+==========
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and
+at the fast corner for hold, with 5% on-chip variation, 30 ps of setup and
+8 ps of hold uncertainty, and a 10% derate on the SRAMs, whose views are
+typical only. The critical paths are the spine's long wires, the lock
+table's compare and install, and the SRAM read into the version compare.
+Each of them is kept within one stage of about 0.95 ns after placement, so
+that the 1.05 GHz revision remains a matter of sizing. SLVT cells are kept
+under 15% of each level's cells, against a limit of 28%.
