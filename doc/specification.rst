@@ -192,7 +192,10 @@ the incremented version and the draining state.
 The lookup of a read operation gives ``res_kind = 0`` with the current
 version, ``res_held`` if a write batch holds the stripe, and ``res_wait``
 with ``res_ticket`` if any entry of the stripe is draining. The ticket is
-the number of lines that the bank has queued for drain so far, modulo 128.
+the number of lines of committed batches that the bank has counted so far,
+modulo 128. Lines are counted when the decision is taken in, which is
+before any of their stripes turns draining, so the ticket never lets a read
+go ahead of the line that it waits for.
 
 4.3 Decisions
 -------------
@@ -215,9 +218,16 @@ on ``sin_`` into a buffer of two lines, with its own, and sends the south
 bank's lines with ``drn_south`` set. Acceptances come back on ``acc_`` in
 the order in which lines were sent. The north bank passes the south bank's
 acceptances on through ``sacc_valid``. For each acceptance of its own line
-the bank pulses ``rel_valid``, after the result of any lookup that saw that
-line's stripe draining. The response unit lets a waiting read request go
+the bank pulses ``rel_valid`` three cycles after it captures the
+acceptance, which is after the result of any lookup that saw that line's
+stripe draining. The response unit lets a waiting read request go
 once it has counted ``res_ticket`` releases from that bank.
+
+A staging slot is named by the batch number and the line index, so the
+slots of a batch number must be drained before the number is used again.
+The number is freed only when the batch's status flit is sent, which is
+after the last acceptance of its lines, and a new batch's first data flit
+reaches the bank at least three cycles after that.
 
 4.5 Credits
 -----------
