@@ -6,7 +6,7 @@ module occ_bank
   import occ_pkg::*;
   import occ_bank_pkg::*;
 #(
-  parameter int LOCK_DEPTH = 64
+  parameter int LOCK_DEPTH = 32
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

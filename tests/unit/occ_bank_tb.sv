@@ -10,7 +10,9 @@ module occ_bank_tb;
   import occ_pkg::*;
 
   localparam logic [2:0] BANK       = 3'd5;
-  localparam int         LOCK_DEPTH = 64;
+  localparam int         LOCK_DEPTH = 32;
+  localparam int         FULL_BATCHES = LOCK_DEPTH / 15;
+  localparam int         REST_ENTRIES = LOCK_DEPTH - 15 * FULL_BATCHES;
   localparam int         TIMEOUT    = 400;
 
   // ---- Clock and cycle count ------------------------------------------------
@@ -820,22 +822,22 @@ module occ_bank_tb;
     expect_credits_back("merge");
 
     // ---- Lock table fill and reuse ----
-    // Four batches of seven read-set entries and eight lines on distinct
-    // stripes, and a fifth batch of four entries, fill all 64 entries.
-    // Commits and aborts alternate over the first four. While the fifth
+    // Batches of seven read-set entries and eight lines on distinct stripes,
+    // and a last batch of the remaining entries, fill the whole table.
+    // Commits and aborts alternate over the full batches. While the last
     // still holds its stripes, a sixth installs seven entries into the
     // freed ones, and every stripe of both must read as held. A second
     // round repeats this on other stripes.
     for (int round = 0; round < 2; round++) begin
-      for (int k = 0; k < 5; k++) begin
+      for (int k = 0; k <= FULL_BATCHES; k++) begin
         logic [2:0] batch;
         int         base;
         int         reads;
         int         writes;
         batch  = 3'(1 + k);
         base   = 200 + 100 * round + 15 * k;
-        reads  = k < 4 ? 7 : 4;
-        writes = k < 4 ? 8 : 0;
+        reads  = k < FULL_BATCHES ? 7 : REST_ENTRIES;
+        writes = k < FULL_BATCHES ? 8 : 0;
         for (int j = 0; j < 8; j++) begin
           indices[j] = base + j;
           seen[j]    = 32'd0;
@@ -855,7 +857,7 @@ module occ_bank_tb;
       if (lock_credits - bank_lock_debt != 0) begin
         fail($sformatf("fill round %0d: %0d lock credits free, expected 0", round, lock_credits - bank_lock_debt));
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < FULL_BATCHES; k++) begin
         decide(3'(1 + k), k % 2 == 0);
         if (k % 2 == 0) begin
           committed_lines += 8;
@@ -867,11 +869,11 @@ module occ_bank_tb;
       end
       write_header(3'd6, 1'b1, 7, indices, seen, capture);
       expect_vote(3'd6, 1'b0, 1'b0, -1);
-      for (int j = 0; j < 4; j++) begin
-        indices[j] = 260 + 100 * round + j;
+      for (int j = 0; j < REST_ENTRIES; j++) begin
+        indices[j] = 200 + 100 * round + 15 * FULL_BATCHES + j;
       end
-      read_header(2'd3, 4, indices, capture);
-      for (int j = 0; j < 4; j++) begin
+      read_header(2'd3, REST_ENTRIES, indices, capture);
+      for (int j = 0; j < REST_ENTRIES; j++) begin
         expect_read_result(2'd3, 3'(j), 32'd0, 1'b1, 1'b0, -1);
       end
       for (int j = 0; j < 7; j++) begin
@@ -881,9 +883,9 @@ module occ_bank_tb;
       for (int j = 0; j < 7; j++) begin
         expect_read_result(2'd0, 3'(j), 32'd0, 1'b1, 1'b0, -1);
       end
-      decide(3'd5, 1'b0);
+      decide(3'(1 + FULL_BATCHES), 1'b0);
       decide(3'd6, 1'b0);
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < FULL_BATCHES; k++) begin
         for (int j = 0; j < 8; j++) begin
           drain_t line;
           if (k % 2 == 0) begin
@@ -901,10 +903,12 @@ module occ_bank_tb;
       end
       expect_credits_back($sformatf("fill round %0d", round));
     end
-    indices = '{207, 222, 237, 252, 307, 322, 337, 352};
-    read_header(2'd2, 8, indices, capture);
-    for (int i = 0; i < 8; i++) begin
-      expect_read_result(2'd2, 3'(i), (i % 4) % 2 == 0 ? 32'd1 : 32'd0, 1'b0, 1'b0, -1);
+    for (int i = 0; i < 2 * FULL_BATCHES; i++) begin
+      indices[i] = 207 + 100 * (i / FULL_BATCHES) + 15 * (i % FULL_BATCHES);
+    end
+    read_header(2'd2, 2 * FULL_BATCHES, indices, capture);
+    for (int i = 0; i < 2 * FULL_BATCHES; i++) begin
+      expect_read_result(2'd2, 3'(i), (i % FULL_BATCHES) % 2 == 0 ? 32'd1 : 32'd0, 1'b0, 1'b0, -1);
     end
 
     // ---- Reset in mid-traffic ----
