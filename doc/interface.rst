@@ -249,7 +249,8 @@ one status flit, in write-batch order, with the tag of the flit named.
    ============================================== ========================================
    write data flit with no open write batch       flit dropped; status flit with its tag
                                                   and write count 0
-   kind 3                                         as a stray write data flit
+   kind 3                                         as a stray write data flit; an open
+                                                  write batch is first aborted as below
    read header with line count 0 or above 8       header dropped; status flit with its tag
                                                   and write count 0
    write header with read count above 7 or write  header dropped; status flit with its tag
@@ -408,7 +409,9 @@ other addresses return zero, and writes to them have no effect.
    0x08    ``SCRATCH``          RW     no function; reset to zero
    ======= ==================== ====== ===========================================
 
-A write of any value to an RC register clears it. Counters wrap at 2^32.
+A write of any value to an RC register clears it. An event in the cycle of
+the clearing write is counted after the clear, so the counter then reads 1.
+Counters wrap at 2^32.
 A counter counts its event in the cycle of the transfer on ``trsp_`` or
 ``mwr_``.
 
@@ -434,7 +437,10 @@ void.
 A register access in progress when ``rst_n`` asserts is performed after
 ``rst_n`` ends, on the state after the reset, and acknowledged then. A
 write cut in this way can therefore take effect both before and after the
-reset. ``reg_ack`` never rises while the ``clk`` domain is in reset.
+reset. ``reg_ack`` rises only for an access that the ``clk`` domain has
+performed. An access performed just before ``rst_n`` asserts can still be
+acknowledged up to two ``reg_clk`` cycles later, with the data read before
+the reset.
 
 10.2 Reset of ``reg_clk``
 -------------------------

@@ -232,7 +232,8 @@ reaches the bank at least three cycles after that.
 4.5 Credits
 -----------
 
-The ingress starts with no credits. After reset each bank returns its full
+The ingress starts with no credits, and each bank starts with its two drain
+credits. After reset each bank returns its full
 op queue, lock table and staging depths through ``cr_op``, ``cr_lock`` and
 ``cr_slot`` during the version table clear, and from then on returns each
 entry when it is freed, including one reserved for an operation that
