@@ -31,86 +31,85 @@ module occ_drain
   localparam int BATCH_LSB = LINE_BITS + ADDR_BITS;
 
   // ---- Column buffers -------------------------------------------------------
-  // Two lines a column, the places that the bank's drain credits count.
-  // The head entry feeds the chain straight from its flops.
+  // Two places a column, the places that the bank's drain credits count.
+  // Both take the bank's drain bus straight from the pins, and a read
+  // pointer picks the older one, so no place is loaded from the other.
+  // The places fill and empty in turn, so the head is valid whenever
+  // either place is.
   logic [COLUMNS-1:0]                  head_valid;
-  logic [COLUMNS-1:0]                  tail_valid;
   logic [COLUMNS-1:0][DRAIN_BITS-1:0]  head_line;
   logic [COLUMNS-1:0]                  pop;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [DRAIN_BITS-1:0]  incoming;
-    logic                   head_clock;
-    logic                   tail_clock;
-    logic [DRAIN_BITS-1:0]  head_q;
-    logic [DRAIN_BITS-1:0]  tail_q;
-    logic                   tail_select;
+    logic [1:0]             place_valid;
+    logic [1:0]             place_clock;
+    logic [DRAIN_BITS-1:0]  place_line [2];
+    logic                   write_place;
+    logic                   read_place;
 
     assign incoming = {drn_south[c], drn_batch[c], drn_addr[c], drn_data[c]};
 
-    // Free entries load the bank's drain bus every cycle; the valid bits
-    // alone decide what has arrived, so no enable waits on drn_valid.
-    occ_clock_gate u_head_gate (
-      .clock       (clk),
-      .enable      (~head_valid[c] | pop[c]),
-      .test_enable (scan_en),
-      .gated_clock (head_clock)
-    );
+    // A free place loads the bus every cycle; the valid bits alone decide
+    // what has arrived, so no enable waits on drn_valid. Credits keep a
+    // line from arriving while its place is still full.
+    for (genvar p = 0; p < 2; p++) begin : g_place
+      logic [DRAIN_BITS-1:0]  line_q;
 
-    occ_clock_gate u_tail_gate (
-      .clock       (clk),
-      .enable      (head_valid[c] & ~tail_valid[c]),
-      .test_enable (scan_en),
-      .gated_clock (tail_clock)
-    );
+      occ_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (~place_valid[p]),
+        .test_enable (scan_en),
+        .gated_clock (place_clock[p])
+      );
 
-    always_ff @(posedge head_clock) begin
-      head_q <= tail_select ? tail_q : incoming;
-    end
-
-    always_ff @(posedge tail_clock) begin
-      tail_q <= incoming;
-    end
-
-    assign head_line[c] = head_q;
-
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
-        assert (!drn_valid[c] || !tail_valid[c])
-          else $error("drain buffer of column %0d overflows", c);
+      always_ff @(posedge place_clock[p]) begin
+        line_q <= incoming;
       end
+
+      assign place_line[p] = line_q;
     end
 
-    // Credits keep a line from arriving while both entries are full.
-    // tail_select copies tail_valid for the 556 selects of the head entry,
-    // so that the tail's clock gate sees a lightly loaded flop.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid[c] <= 1'b0;
-        tail_valid[c] <= 1'b0;
-        tail_select   <= 1'b0;
+        place_valid   <= '0;
+        write_place   <= 1'b0;
+        read_place    <= 1'b0;
         drn_credit[c] <= 1'b0;
       end else begin
         drn_credit[c] <= pop[c];
-        if (pop[c]) begin
-          head_valid[c] <= tail_valid[c] | drn_valid[c];
-          tail_valid[c] <= 1'b0;
-          tail_select   <= 1'b0;
-        end else if (!head_valid[c]) begin
-          head_valid[c] <= drn_valid[c];
-        end else if (drn_valid[c]) begin
-          tail_valid[c] <= 1'b1;
-          tail_select   <= 1'b1;
+        for (int p = 0; p < 2; p++) begin
+          if (drn_valid[c] && write_place == 1'(p)) begin
+            place_valid[p] <= 1'b1;
+          end else if (pop[c] && read_place == 1'(p)) begin
+            place_valid[p] <= 1'b0;
+          end
         end
+        if (drn_valid[c]) begin
+          write_place <= ~write_place;
+        end
+        if (pop[c]) begin
+          read_place <= ~read_place;
+        end
+      end
+    end
+
+    assign head_valid[c] = |place_valid;
+    assign head_line[c]  = read_place ? place_line[1] : place_line[0];
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!drn_valid[c] || !place_valid[write_place])
+          else $error("drain buffer of column %0d overflows", c);
       end
     end
   end
 
   // ---- Gather stage ---------------------------------------------------------
-  // Columns 0 to 2 meet in one chain register, the west column first. Lines
-  // enter only where the chain has a gap, so nothing upstream ever stalls
-  // but for the skid below.
-  logic                   chain_move;
+  // Columns 0 to 2 meet in one chain register, the west column first. It
+  // moves whenever it is empty or the output stage takes its line.
+  logic                   out_load;
+  logic                   gather_move;
   logic                   gather_valid;
   logic [DRAIN_BITS-1:0]  gather_line;
   logic [1:0]             gather_column;
@@ -119,7 +118,8 @@ module occ_drain
   logic                   gather_any;
   logic                   gather_clock;
 
-  assign gather_any = |head_valid[2:0];
+  assign gather_any  = |head_valid[2:0];
+  assign gather_move = ~gather_valid | out_load;
 
   always_comb begin
     gather_next        = head_line[2];
@@ -133,14 +133,14 @@ module occ_drain
     end
   end
 
-  assign pop[0] = chain_move & head_valid[0];
-  assign pop[1] = chain_move & ~head_valid[0] & head_valid[1];
-  assign pop[2] = chain_move & ~head_valid[0] & ~head_valid[1] & head_valid[2];
-  assign pop[3] = chain_move & ~gather_valid & head_valid[3];
+  assign pop[0] = gather_move & head_valid[0];
+  assign pop[1] = gather_move & ~head_valid[0] & head_valid[1];
+  assign pop[2] = gather_move & ~head_valid[0] & ~head_valid[1] & head_valid[2];
+  assign pop[3] = out_load & ~gather_valid & head_valid[3];
 
   occ_clock_gate u_gather_gate (
     .clock       (clk),
-    .enable      (chain_move & gather_any),
+    .enable      (gather_move & gather_any),
     .test_enable (scan_en),
     .gated_clock (gather_clock)
   );
@@ -153,30 +153,25 @@ module occ_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gather_valid <= 1'b0;
-    end else if (chain_move) begin
+    end else if (gather_move) begin
       gather_valid <= gather_any;
     end
   end
 
   // ---- Output stage ---------------------------------------------------------
-  // The skid register makes the chain's stall a flop, so mwr_ready only
-  // reaches the output register.
+  // The gather register takes the slot when it holds a line, else the east
+  // column. The output register holds the complement of the line, so that
+  // its flops drive mwr_data without an inverter each.
   logic                   arrive;
   logic [DRAIN_BITS-1:0]  arrive_line;
   logic [1:0]             arrive_column;
   logic                   out_valid;
-  logic [DRAIN_BITS-1:0]  out_line;
+  logic [DRAIN_BITS-1:0]  out_line_n;
   logic [1:0]             out_column;
-  logic                   out_load;
-  logic                   skid_valid;
-  logic [DRAIN_BITS-1:0]  skid_line;
-  logic [1:0]             skid_column;
   logic                   out_clock;
-  logic                   skid_clock;
   logic                   transfer;
 
-  assign chain_move    = ~skid_valid;
-  assign arrive        = chain_move & (gather_valid | head_valid[3]);
+  assign arrive        = gather_valid | head_valid[3];
   assign arrive_line   = gather_valid ? gather_line : head_line[3];
   assign arrive_column = gather_valid ? gather_column : 2'd3;
   assign out_load      = ~out_valid | mwr_ready;
@@ -189,41 +184,21 @@ module occ_drain
     .gated_clock (out_clock)
   );
 
-  occ_clock_gate u_skid_gate (
-    .clock       (clk),
-    .enable      (~skid_valid),
-    .test_enable (scan_en),
-    .gated_clock (skid_clock)
-  );
-
   always_ff @(posedge out_clock) begin
-    out_line   <= skid_valid ? skid_line : arrive_line;
-    out_column <= skid_valid ? skid_column : arrive_column;
-  end
-
-  always_ff @(posedge skid_clock) begin
-    skid_line   <= arrive_line;
-    skid_column <= arrive_column;
+    out_line_n <= ~arrive_line;
+    out_column <= arrive_column;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (out_load) begin
-        out_valid <= skid_valid | arrive;
-      end
-      if (skid_valid) begin
-        skid_valid <= ~out_load;
-      end else begin
-        skid_valid <= arrive & ~out_load;
-      end
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= arrive;
     end
   end
 
   assign mwr_valid = out_valid;
-  assign mwr_data  = {{(FLIT_BITS-LINE_BITS-ADDR_BITS){1'b0}}, out_line[LINE_BITS +: ADDR_BITS], out_line[LINE_BITS-1:0]};
+  assign mwr_data  = {{(FLIT_BITS-LINE_BITS-ADDR_BITS){1'b0}}, ~out_line_n[LINE_BITS +: ADDR_BITS], ~out_line_n[LINE_BITS-1:0]};
 
   // ---- Acceptances ----------------------------------------------------------
   // Registered once at the port, then once more per column before the bank.
@@ -242,8 +217,8 @@ module occ_drain
     end else begin
       accept_q      <= transfer;
       accept_column <= out_column;
-      accept_south  <= out_line[SOUTH_BIT];
-      accept_batch  <= out_line[BATCH_LSB +: BATCH_BITS];
+      accept_south  <= ~out_line_n[SOUTH_BIT];
+      accept_batch  <= ~out_line_n[BATCH_LSB +: BATCH_BITS];
       for (int c = 0; c < COLUMNS; c++) begin
         acc_valid[c] <= accept_q & (accept_column == 2'(c));
         acc_south[c] <= accept_q & (accept_column == 2'(c)) & accept_south;

@@ -17,7 +17,12 @@ module occ_event_counter (
   logic [15:0]  low_next;
   logic         low_full;
 
-  assign low_next = clear ? 16'(event_pulse) : low + 16'(event_pulse);
+  logic [15:0]  high_next;
+
+  // The clear decode comes late and drives many flops, so it only masks
+  // the result of each half.
+  assign low_next  = clear ? 16'(event_pulse) : low + 16'(event_pulse);
+  assign high_next = high + 16'(event_pulse & low_full);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -27,11 +32,7 @@ module occ_event_counter (
     end else begin
       low      <= low_next;
       low_full <= &low_next;
-      if (clear) begin
-        high <= '0;
-      end else if (event_pulse && low_full) begin
-        high <= high + 16'd1;
-      end
+      high     <= high_next & {16{~clear}};
     end
   end
 

@@ -55,7 +55,12 @@ module occ_ingress
   // A shifting queue: the head is always entry 0, so framing starts straight
   // from flops. Its entries take the port without a clock gate, so that a
   // flit is captured at the edge where it is accepted in every simulator.
-  logic [SKID_DEPTH-1:0][SKID_BITS-1:0]  skid_entry;
+  // Two entries keep the registered treq_ready at one flit a cycle.
+  //
+  // The entries hold the complement of the flit. Load, shift and hold then
+  // come from one inverting mux a bit, fed by the pins and by the flops'
+  // inverted outputs, with no inverter on the hold path.
+  logic [SKID_DEPTH-1:0][SKID_BITS-1:0]  skid_entry_n;
   logic [1:0]                            skid_count;
   logic [1:0]                            skid_fill;
   logic [1:0]                            skid_count_next;
@@ -69,7 +74,7 @@ module occ_ingress
 
   assign push            = treq_valid & ready_q;
   assign head_valid      = skid_count != 2'd0;
-  assign head            = skid_entry[0];
+  assign head            = ~skid_entry_n[0];
   assign treq_ready      = ready_q;
   assign skid_input      = {treq_data[SB_KIND +: SKID_SIDEBAND], treq_data[LINE_BITS-1:0]};
   assign skid_fill       = skid_count - 2'(pop);
@@ -79,9 +84,9 @@ module occ_ingress
   always_ff @(posedge clk) begin
     for (int e = 0; e < SKID_DEPTH; e++) begin
       if (push && skid_fill == 2'(e)) begin
-        skid_entry[e] <= skid_input;
+        skid_entry_n[e] <= ~skid_input;
       end else if (pop && e < SKID_DEPTH-1 && 2'(e + 1) < skid_count) begin
-        skid_entry[e] <= skid_entry[(e + 1) % SKID_DEPTH];
+        skid_entry_n[e] <= skid_entry_n[(e + 1) % SKID_DEPTH];
       end
     end
   end
@@ -263,14 +268,35 @@ module occ_ingress
     end
   end
 
-  // Credits needed in each bank
+  // Credits needed in each bank. The op count of each layout, with the
+  // entry for a batch end that has no operation in the bank, is formed
+  // beside the others, and the framing result picks one at the end.
+  logic [BANKS-1:0][3:0]  write_need_op;
+  logic [BANKS-1:0]       data_need_op;
+
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      next_need_op[k]   = ops_in_bank[k];
+      write_need_op[k] = write_ops[k];
+      if (head_writes == 4'd0 && write_ops[k] == 4'd0) begin
+        write_need_op[k] = 4'd1;
+      end
+      data_need_op[k] = (data_stripe[2:0] == 3'(k)) | (open_remaining == 4'd1);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      next_need_op[k]   = 4'd1;
       next_need_lock[k] = 3'd0;
       next_need_slot[k] = 1'b0;
-      if (next_last && ops_in_bank[k] == 4'd0) begin
+      if (take_data) begin
+        next_need_op[k] = {3'd0, data_need_op[k]};
+      end else if (cut_batch) begin
         next_need_op[k] = 4'd1;
+      end else if (read_ok) begin
+        next_need_op[k] = read_ops[k];
+      end else if (write_ok) begin
+        next_need_op[k] = write_need_op[k];
       end
       if (take_data | write_ok) begin
         next_need_lock[k] = ops_in_bank[k][2:0];

@@ -287,26 +287,26 @@ module occ_response
   // Strictly in read-batch and line order, each after its own lookup and,
   // for a draining stripe, after the bank's releases reach the ticket.
   logic  request_ready;
-  logic  mrq_valid_q;
+  logic  mrq_empty;
   logic  mrq_open;
 
   assign request_last  = {1'b0, request_line} == slot_count[request_slot] - 4'd1;
   assign request_ready = slot_busy[request_slot] & ~issued[request_slot] & released[request_slot][request_line];
-  assign mrq_open      = ~mrq_valid_q | mrq_ready;
+  assign mrq_open      = mrq_empty | mrq_ready;
   assign request_load  = request_ready & mrq_open;
-  assign mrq_transfer  = mrq_valid_q & mrq_ready;
-  assign mrq_valid     = mrq_valid_q;
+  assign mrq_transfer  = ~mrq_empty & mrq_ready;
+  assign mrq_valid     = ~mrq_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mrq_valid_q  <= 1'b0;
+      mrq_empty    <= 1'b1;
       mrq_last     <= 1'b0;
       mrq_slot     <= '0;
       request_slot <= '0;
       request_line <= '0;
     end else begin
       if (mrq_open) begin
-        mrq_valid_q <= request_ready;
+        mrq_empty <= ~request_ready;
       end
       if (request_load) begin
         mrq_last <= request_last;
@@ -321,20 +321,32 @@ module occ_response
     end
   end
 
+  // The request fields are held as complements, so that the flops drive
+  // the pins with no inverter between.
+  logic [ADDR_BITS-1:0]  mrq_addr_n;
+  logic [11:0]           mrq_tag_n;
+
   always_ff @(posedge clk) begin
     if (request_load) begin
-      mrq_addr <= slot_addr[request_slot][request_line];
-      mrq_tag  <= {slot_tag[request_slot][8:0], request_line};
+      mrq_addr_n <= ~slot_addr[request_slot][request_line];
+      mrq_tag_n  <= ~{slot_tag[request_slot][8:0], request_line};
     end
   end
 
+  assign mrq_addr = ~mrq_addr_n;
+  assign mrq_tag  = ~mrq_tag_n;
+
   // ---- Read data buffer -----------------------------------------------------
-  // Two entries behind a registered mrd_ready; data waits here until its
-  // read batch's stamp flit has gone.
+  // Two places behind a registered mrd_ready; data waits here until its
+  // read batch's stamp flit has gone. Both places take the port directly
+  // and a read pointer picks the older one. The places fill and empty in
+  // turn, so the head is valid whenever either place is.
+  logic [1:0]             data_valid;
+  logic                   data_write;
+  logic                   data_read;
   logic                   data_head_valid;
-  logic                   data_tail_valid;
+  logic [LINE_BITS-1:0]   data_place [2];
   logic [LINE_BITS-1:0]   data_head;
-  logic [LINE_BITS-1:0]   data_tail;
   logic                   data_push;
   logic                   data_pop;
   logic                   mrd_ready_q;
@@ -346,33 +358,51 @@ module occ_response
   assign mrd_ready = mrd_ready_q;
   assign unused_read_sideband = mrd_data[FLIT_BITS-1:LINE_BITS];
 
-  // No clock gates here: these registers take the port at the edge of the
-  // transfer.
-  always_ff @(posedge clk) begin
-    if (!data_head_valid || data_pop) begin
-      data_head <= data_tail_valid ? data_tail : mrd_data[LINE_BITS-1:0];
+  // A free place takes the port every cycle behind its clock gate, whose
+  // enable comes from the place's own valid flop; data_valid alone says
+  // what has arrived.
+  for (genvar p = 0; p < 2; p++) begin : g_data_place
+    logic                  place_clock;
+    logic [LINE_BITS-1:0]  line_q;
+
+    occ_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (~data_valid[p]),
+      .test_enable (scan_en),
+      .gated_clock (place_clock)
+    );
+
+    always_ff @(posedge place_clock) begin
+      line_q <= mrd_data[LINE_BITS-1:0];
     end
-    if (data_head_valid && !data_tail_valid) begin
-      data_tail <= mrd_data[LINE_BITS-1:0];
-    end
+
+    assign data_place[p] = line_q;
   end
 
-  assign data_fill_next = 2'(data_head_valid) + 2'(data_tail_valid) + 2'(data_push) - 2'(data_pop);
+  assign data_head_valid = |data_valid;
+  assign data_head       = data_read ? data_place[1] : data_place[0];
+  assign data_fill_next  = 2'(data_valid[0]) + 2'(data_valid[1]) + 2'(data_push) - 2'(data_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_head_valid <= 1'b0;
-      data_tail_valid <= 1'b0;
-      mrd_ready_q     <= 1'b0;
+      data_valid  <= '0;
+      data_write  <= 1'b0;
+      data_read   <= 1'b0;
+      mrd_ready_q <= 1'b0;
     end else begin
       mrd_ready_q <= ~clearing & (data_fill_next < 2'd2);
+      for (int p = 0; p < 2; p++) begin
+        if (data_push && data_write == 1'(p)) begin
+          data_valid[p] <= 1'b1;
+        end else if (data_pop && data_read == 1'(p)) begin
+          data_valid[p] <= 1'b0;
+        end
+      end
+      if (data_push) begin
+        data_write <= ~data_write;
+      end
       if (data_pop) begin
-        data_head_valid <= data_tail_valid | data_push;
-        data_tail_valid <= 1'b0;
-      end else if (!data_head_valid) begin
-        data_head_valid <= data_push;
-      end else if (data_push) begin
-        data_tail_valid <= 1'b1;
+        data_read <= ~data_read;
       end
     end
   end
@@ -499,9 +529,15 @@ module occ_response
     .gated_clock (trsp_clock)
   );
 
+  // The flit is held as its complement, so that the flops drive the pins
+  // with no inverter between.
+  logic [FLIT_BITS-1:0]  trsp_data_n;
+
   always_ff @(posedge trsp_clock) begin
-    trsp_data <= trsp_next;
+    trsp_data_n <= ~trsp_next;
   end
+
+  assign trsp_data = ~trsp_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -190,15 +190,31 @@ module occ_sequencer
   end
 
   // Record fields, held until the batch number is used again
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < WRITE_BATCHES; b++) begin
-      if (batch_valid && batch_number == BATCH_BITS'(b)) begin
-        tag[b]       <= batch_tag;
-        writes[b]    <= batch_writes;
-        lines[b]     <= batch_lines;
-        malformed[b] <= batch_malformed;
-      end
+  for (genvar b = 0; b < WRITE_BATCHES; b++) begin : g_record
+    logic                 record_clock;
+    logic [TAG_BITS-1:0]  tag_q;
+    logic [3:0]           writes_q;
+    logic [3:0]           lines_q;
+    logic                 malformed_q;
+
+    occ_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (batch_valid & (batch_number == BATCH_BITS'(b))),
+      .test_enable (scan_en),
+      .gated_clock (record_clock)
+    );
+
+    always_ff @(posedge record_clock) begin
+      tag_q       <= batch_tag;
+      writes_q    <= batch_writes;
+      lines_q     <= batch_lines;
+      malformed_q <= batch_malformed;
     end
+
+    assign tag[b]       = tag_q;
+    assign writes[b]    = writes_q;
+    assign lines[b]     = lines_q;
+    assign malformed[b] = malformed_q;
   end
 
   // ---- Written versions ----------------------------------------------------
@@ -323,12 +339,19 @@ module occ_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|pick) begin
-      table_batch   <= picked[QUEUE_BITS-1 -: BATCH_BITS];
-      table_line    <= picked[VERSION_BITS +: 3];
-      table_version <= picked[VERSION_BITS-1:0];
-    end
+  logic  table_clock;
+
+  occ_clock_gate u_table_gate (
+    .clock       (clk),
+    .enable      (|pick),
+    .test_enable (scan_en),
+    .gated_clock (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    table_batch   <= picked[QUEUE_BITS-1 -: BATCH_BITS];
+    table_line    <= picked[VERSION_BITS +: 3];
+    table_version <= picked[VERSION_BITS-1:0];
   end
 
   // Version table
@@ -361,24 +384,47 @@ module occ_sequencer
   // status_valid is a register, formed for the pointer of the next cycle.
   // Each condition only rises until the batch is released, so reading the
   // state one cycle early delays a status flit by a cycle at most.
-  logic                   status_committed;
-  logic [BATCH_BITS-1:0]  status_next;
-  logic                   status_ready;
-
-  assign status_committed = reason[status_ptr] == REASON_COMMITTED;
-  assign status_next      = status_ptr + BATCH_BITS'(status_taken);
-  assign status_ready     = decided[status_next]
-                          & (written[status_next] == lines[status_next])
-                          & ((reason[status_next] != REASON_COMMITTED) | (accepted[status_next] == writes[status_next]));
-  assign status_tag       = tag[status_ptr];
-  assign status_reason    = reason[status_ptr];
-  assign status_writes    = writes[status_ptr];
+  // The ready state of the batch at the pointer and of the one after it
+  // are both formed from flops, and status_taken, which follows trsp_ready,
+  // only picks one of them.
+  logic [WRITE_BATCHES-1:0]  batch_ready;
+  logic [BATCH_BITS-1:0]     status_after;
+  logic [BATCH_BITS-1:0]     status_next;
 
   always_comb begin
-    for (int l = 0; l < OPS; l++) begin
-      status_payload[VERSION_BITS*l +: VERSION_BITS] = '0;
-      if (status_committed && writes[status_ptr] > 4'(l)) begin
-        status_payload[VERSION_BITS*l +: VERSION_BITS] = version_word[status_ptr][l];
+    for (int b = 0; b < WRITE_BATCHES; b++) begin
+      batch_ready[b] = decided[b]
+                     & (written[b] == lines[b])
+                     & ((reason[b] != REASON_COMMITTED) | (accepted[b] == writes[b]));
+    end
+  end
+
+  assign status_after  = status_ptr + BATCH_BITS'(1);
+  assign status_next   = status_taken ? status_after : status_ptr;
+  assign status_tag    = tag[status_ptr];
+  assign status_reason = reason[status_ptr];
+  assign status_writes = writes[status_ptr];
+
+  // Payload words. The words that a batch sends are known per batch, so
+  // that mask is formed beside the table and goes through the same select.
+  logic [WRITE_BATCHES-1:0][OPS-1:0]  word_sent;
+  logic [WRITE_BATCHES-1:0]           status_select;
+
+  always_comb begin
+    for (int b = 0; b < WRITE_BATCHES; b++) begin
+      status_select[b] = status_ptr == BATCH_BITS'(b);
+      for (int l = 0; l < OPS; l++) begin
+        word_sent[b][l] = (reason[b] == REASON_COMMITTED) & (writes[b] > 4'(l));
+      end
+    end
+  end
+
+  always_comb begin
+    status_payload = '0;
+    for (int b = 0; b < WRITE_BATCHES; b++) begin
+      for (int l = 0; l < OPS; l++) begin
+        status_payload[VERSION_BITS*l +: VERSION_BITS] |=
+          {VERSION_BITS{status_select[b] & word_sent[b][l]}} & version_word[b][l];
       end
     end
   end
@@ -390,7 +436,7 @@ module occ_sequencer
       batch_free   <= 1'b0;
     end else begin
       status_ptr   <= status_next;
-      status_valid <= status_ready;
+      status_valid <= status_taken ? batch_ready[status_after] : batch_ready[status_ptr];
       batch_free   <= status_taken;
     end
   end

@@ -35,17 +35,21 @@ module occ_spine
   // logic in between, because these wires are the longest of the design.
   // The fields load whenever the hash stage holds a flit; op_valid alone
   // says that the flit has left it.
+  //
+  // Every register holds the complement of its field. The library's flops
+  // have an inverted output only, so the bank pins are then driven by the
+  // flops themselves and not through an inverter each.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic                                column_clock;
-    logic                                valid_q;
-    logic [1:0]                          kind_q;
-    logic [BATCH_BITS-1:0]               batch_q;
-    logic                                last_q;
-    logic [OPS-1:0]                      mask_q;
-    logic [OPS-1:0][STRIPE_BITS-1:0]     stripe_q;
-    logic [2:0]                          line_q;
-    logic [ADDR_BITS-1:0]                addr_q;
-    logic [LINE_BITS-1:0]                data_q;
+    logic                                valid_n;
+    logic [1:0]                          kind_n;
+    logic [BATCH_BITS-1:0]               batch_n;
+    logic                                last_n;
+    logic [OPS-1:0]                      mask_n;
+    logic [OPS-1:0][STRIPE_BITS-1:0]     stripe_n;
+    logic [2:0]                          line_n;
+    logic [ADDR_BITS-1:0]                addr_n;
+    logic [LINE_BITS-1:0]                data_n;
 
     occ_clock_gate u_gate (
       .clock       (clk),
@@ -55,33 +59,33 @@ module occ_spine
     );
 
     always_ff @(posedge column_clock) begin
-      kind_q   <= flit_kind;
-      batch_q  <= flit_batch;
-      last_q   <= flit_last;
-      mask_q   <= flit_mask;
-      stripe_q <= flit_stripe;
-      line_q   <= flit_line;
-      addr_q   <= flit_addr;
-      data_q   <= flit_data;
+      kind_n   <= ~flit_kind;
+      batch_n  <= ~flit_batch;
+      last_n   <= ~flit_last;
+      mask_n   <= ~flit_mask;
+      stripe_n <= ~flit_stripe;
+      line_n   <= ~flit_line;
+      addr_n   <= ~flit_addr;
+      data_n   <= ~flit_data;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q <= 1'b0;
+        valid_n <= 1'b1;
       end else begin
-        valid_q <= flit_go;
+        valid_n <= ~flit_go;
       end
     end
 
-    assign op_valid[c]  = valid_q;
-    assign op_kind[c]   = kind_q;
-    assign op_batch[c]  = batch_q;
-    assign op_last[c]   = last_q;
-    assign op_mask[c]   = mask_q;
-    assign op_stripe[c] = stripe_q;
-    assign op_line[c]   = line_q;
-    assign op_addr[c]   = addr_q;
-    assign op_data[c]   = data_q;
+    assign op_valid[c]  = ~valid_n;
+    assign op_kind[c]   = ~kind_n;
+    assign op_batch[c]  = ~batch_n;
+    assign op_last[c]   = ~last_n;
+    assign op_mask[c]   = ~mask_n;
+    assign op_stripe[c] = ~stripe_n;
+    assign op_line[c]   = ~line_n;
+    assign op_addr[c]   = ~addr_n;
+    assign op_data[c]   = ~data_n;
   end
 
 endmodule

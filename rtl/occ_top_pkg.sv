@@ -17,7 +17,7 @@ package occ_top_pkg;
 
   // ---- Skid buffer ----------------------------------------------------------
   // Sideband bits 57:0 hold every request field, so the rest is not stored.
-  localparam int SKID_DEPTH    = 3;
+  localparam int SKID_DEPTH    = 2;
   localparam int SKID_SIDEBAND = 58;
   localparam int SKID_BITS     = 512 + SKID_SIDEBAND;
 
