@@ -348,9 +348,13 @@ resource, and the outcome, or that the order is free.
                                                 its lookup comes before the earlier batch's
                                                 decision (or, for a written stripe, before
                                                 its increment); otherwise it sees the earlier
-                                                batch's result. Either outcome is allowed for
-                                                a batch whose lookup is within 10 cycles of
-                                                the earlier batch's last flit
+                                                batch's result. Without contention, either
+                                                outcome is allowed when the later flit that
+                                                carries the stripe is accepted within 5
+                                                cycles of the earlier batch's last flit, or
+                                                within 6 + w cycles for a stripe that the
+                                                earlier batch writes, where w is the number
+                                                of stripes that it writes in that bank
    later batch rewrites a line of an earlier    both commit when the later lookup comes after
    committed batch                              the earlier increment; memory receives the
                                                 earlier line first
@@ -398,8 +402,9 @@ other addresses return zero, and writes to them have no effect.
    ======= ==================== ====== ===========================================
    0x00    ``ID``               RO     0x0CC0_0001
    0x01    ``STATUS``           RO     bit 0: version tables being cleared;
-                                       bits 11:8: write batches in flight;
-                                       bits 14:12: read batches in flight
+                                       bits 11:8: write batches holding a batch
+                                       number; bits 14:12: read batches holding
+                                       a read slot
    0x02    ``COMMITS``          RC     committed write batches
    0x03    ``ABORTS_VERSION``   RC     batches aborted for a version mismatch
    0x04    ``ABORTS_HELD``      RC     batches aborted for a held stripe
@@ -434,13 +439,15 @@ and ``STATUS`` bit 0 reads 1. A batch cut by the reset gets no status
 flit, and may be partly written to memory. Every stamp issued before it is
 void.
 
-A register access in progress when ``rst_n`` asserts is performed after
-``rst_n`` ends, on the state after the reset, and acknowledged then. A
-write cut in this way can therefore take effect both before and after the
-reset. ``reg_ack`` rises only for an access that the ``clk`` domain has
-performed. An access performed just before ``rst_n`` asserts can still be
-acknowledged up to two ``reg_clk`` cycles later, with the data read before
-the reset.
+A register access that the ``clk`` domain has not yet performed when
+``rst_n`` asserts is performed after ``rst_n`` ends, on the state after the
+reset, and acknowledged then. An access that it performed just before
+``rst_n`` asserts can still be acknowledged up to two ``reg_clk`` cycles
+later, with the data read before the reset, and the reset then clears what
+such a write wrote. A write in progress when ``rst_n`` asserts therefore
+leaves its register either at its reset value or at the written value.
+``reg_ack`` rises only for an access that the ``clk`` domain has
+performed.
 
 10.2 Reset of ``reg_clk``
 -------------------------

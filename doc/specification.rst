@@ -56,7 +56,16 @@ The sizes below are fixed by the design. ``LOCK_DEPTH`` is a parameter of
    lock entries per bank        LOCK_DEPTH
    staging slots per bank       64         one per written line
    drain credits per bank       2          places in the receiver's drain buffer
+   version queue per bank       4          new versions of written lines, waiting
+                                           for the sequencer's table; a credit of
+                                           the ingress
    ============================ ========== ================================================
+
+A write batch holds its batch number from the cycle its header leaves the
+ingress until its status flit is sent, and a read batch its read slot from
+the same cycle until its stamp flit and every read request have gone. The
+ingress skid buffer has two entries, which is enough for one flit a cycle
+behind a registered ``treq_ready``.
 
 A write batch needs at most 15 lock entries and 8 staging slots in one
 bank, and a read header at most 8 op queue entries, all below the smallest
