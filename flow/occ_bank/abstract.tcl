@@ -1,0 +1,27 @@
+# ============================================================================
+# abstract.tcl : bank views for the top, one corner a session
+# ============================================================================
+
+# VIEW_CORNER names the corner, VIEW_LIBS its libraries, VIEW_ODB the placed
+# bank and VIEW_SDC its constraints without driving cells. VIEW_LEF, if set,
+# also gets the abstract.
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+estimate_parasitics -placement
+
+# The model would count a source latency into every arc.
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name occ_bank_$::env(VIEW_CORNER) -cell_name occ_bank \
+  $::env(VIEW_LIB)
+
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
