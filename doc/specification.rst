@@ -359,3 +359,28 @@ table's compare and install, and the SRAM read into the version compare.
 Each of them is kept within one stage of about 0.95 ns after placement, so
 that the 1.05 GHz revision remains a matter of sizing. SLVT cells are kept
 under 15% of each level's cells, against a limit of 28%.
+
+11. Size
+========
+
+The planned size was about 190,000 cells, 22,000 in each bank and 16,000
+at the top. The first synthesis, listed below, puts the design at about
+225,000 cells with ``LOCK_DEPTH`` at 32, the smallest accepted depth and
+the one nearest the plan. This is the design's planned size from here on.
+No function was removed or added to move it.
+
+.. table:: Planned size after the first synthesis
+
+   ===================== ================ ======== ==========================
+   Level                 Cells            Copies   Source
+   ===================== ================ ======== ==========================
+   ``occ_bank``          22,887           8        implementation run S1
+   ``occ_validator``     41,664           1        implementation run T2
+   total                 about 225,000
+   ===================== ================ ======== ==========================
+
+The bank is larger than planned because its storage is wide (op queue
+entries, the two-line drain buffer and the lock entries with their
+versions), and because ASAP7's scan flip-flop has only an inverted output.
+The top's own size stays within the specification's limit of 32,000 cells
+only with the factor of 1.5 that the sign-off size check allows.
