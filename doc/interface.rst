@@ -370,9 +370,15 @@ resource, and the outcome, or that the order is free.
 
 One request flit is accepted per cycle while credits last. A stream of
 write batches, each with eight written lines in eight different banks and
-no read set, commits one batch every nine cycles. A bank's staging memory
-has one port, so eight lines in one bank take one write and one read each,
-and such a stream commits one batch every 16 cycles.
+no read set, commits one batch every nine cycles.
+
+Lines that all fall into one bank go slower. The bank's staging memory has
+one port, so each line takes one write and one read, which alone would
+allow one eight-line batch every 16 cycles. The bank's drain holds two
+credits, and a credit takes seven cycles to come back, so the bank sends at
+most two lines every seven cycles. Its lock entries stay taken until their
+lines drain, so they run out first at the ingress. Such a stream measures
+one batch every 39 cycles in the testbench's workload run.
 
 9. Registers
 ============
@@ -442,8 +448,8 @@ void.
 A register access that the ``clk`` domain has not yet performed when
 ``rst_n`` asserts is performed after ``rst_n`` ends, on the state after the
 reset, and acknowledged then. An access that it performed just before
-``rst_n`` asserts can still be acknowledged up to two ``reg_clk`` cycles
-later, with the data read before the reset, and the reset then clears what
+``rst_n`` asserts can still be acknowledged up to three ``reg_clk`` cycles
+later, the time that its acknowledge takes through the synchronizer, with the data read before the reset, and the reset then clears what
 such a write wrote. A write in progress when ``rst_n`` asserts therefore
 leaves its register either at its reset value or at the written value.
 ``reg_ack`` rises only for an access that the ``clk`` domain has

@@ -681,14 +681,37 @@ package occ_model_pkg;
     // Register view
     // ========================================================================
 
-    // Upper bounds: a write batch until its status flit, a read batch until
-    // its last data flit
+    // A write batch holds its batch number at most until its status flit,
+    // and surely once one of its lines is on mwr_.
     function int writes_in_flight();
       return write_queue.size();
     endfunction
 
+    function int writes_surely_in_flight();
+      int count = 0;
+      foreach (write_queue[i])
+        if (write_queue[i].first_write_cycle >= 0)
+          count++;
+      return count;
+    endfunction
+
+    // A read batch holds its read slot at most until its stamp flit and
+    // every mrq_ request have gone, and surely once one of them has.
     function int reads_in_flight();
-      return read_queue.size();
+      int count = 0;
+      foreach (read_queue[i])
+        if (!read_queue[i].stamp_seen || read_queue[i].requests_seen < read_queue[i].count)
+          count++;
+      return count;
+    endfunction
+
+    function int reads_surely_in_flight();
+      int count = 0;
+      foreach (read_queue[i])
+        if ((read_queue[i].stamp_seen || read_queue[i].requests_seen > 0) &&
+            !(read_queue[i].stamp_seen && read_queue[i].requests_seen == read_queue[i].count))
+          count++;
+      return count;
     endfunction
 
   endclass

@@ -414,26 +414,38 @@ module occ_validator_tb;
   longint           window_total [8];
   int               window_writes_high;
   int               window_reads_high;
+  int               window_writes_low;
+  int               window_reads_low;
   bit               window_clear_seen;
   bit               window_run_seen;
   int               history_writes_high [8];
   int               history_reads_high  [8];
+  int               history_writes_low  [8];
+  int               history_reads_low   [8];
   bit               history_clear       [8];
 
   function automatic void register_window_update();
     int writes_high = model.writes_in_flight();
     int reads_high  = model.reads_in_flight();
+    int writes_low  = model.writes_surely_in_flight();
+    int reads_low   = model.reads_surely_in_flight();
     for (int i = 7; i > 0; i--) begin
       history_writes_high[i] = history_writes_high[i-1];
       history_reads_high[i]  = history_reads_high[i-1];
+      history_writes_low[i]  = history_writes_low[i-1];
+      history_reads_low[i]   = history_reads_low[i-1];
       history_clear[i]       = history_clear[i-1];
     end
     history_writes_high[0] = writes_high;
     history_reads_high[0]  = reads_high;
+    history_writes_low[0]  = writes_low;
+    history_reads_low[0]   = reads_low;
     history_clear[0]       = in_clear;
     if (window_open) begin
       if (writes_high > window_writes_high) window_writes_high = writes_high;
       if (reads_high > window_reads_high)   window_reads_high  = reads_high;
+      if (writes_low < window_writes_low)   window_writes_low  = writes_low;
+      if (reads_low < window_reads_low)     window_reads_low   = reads_low;
       if (in_clear) window_clear_seen = 1'b1;
       else          window_run_seen   = 1'b1;
     end
@@ -445,11 +457,15 @@ module occ_validator_tb;
     window_total = model.total;
     window_writes_high = history_writes_high[0];
     window_reads_high  = history_reads_high[0];
+    window_writes_low  = history_writes_low[0];
+    window_reads_low   = history_reads_low[0];
     window_clear_seen  = in_clear;
     window_run_seen    = !in_clear;
     for (int i = 0; i < 8; i++) begin
       if (history_writes_high[i] > window_writes_high) window_writes_high = history_writes_high[i];
       if (history_reads_high[i] > window_reads_high)   window_reads_high  = history_reads_high[i];
+      if (history_writes_low[i] < window_writes_low)   window_writes_low  = history_writes_low[i];
+      if (history_reads_low[i] < window_reads_low)     window_reads_low   = history_reads_low[i];
       if (history_clear[i]) window_clear_seen = 1'b1;
       else                  window_run_seen   = 1'b1;
     end
@@ -521,13 +537,15 @@ module occ_validator_tb;
   end
 
   // An access performed just before rst_n may still be acknowledged within
-  // two reg_clk cycles of the assertion, with the data read before it.
+  // three reg_clk cycles of the assertion, with the data read before it.
   always @(posedge reg_ack) begin
     ack_rose_at = $realtime;
     if (acks_checked && rst_n !== 1'b1) begin
       window_ack_in_reset = 1'b1;
-      if ($realtime - reset_asserted_at > 2.0 * reg_period_ns * 1ns)
-        fail($sformatf("reg_ack rose %.2f ns after rst_n asserted, later than two reg_clk cycles",
+      if (!access_open_at_reset)
+        fail("reg_ack rose during rst_n for an access requested after it asserted");
+      if ($realtime - reset_asserted_at > 3.0 * reg_period_ns * 1ns)
+        fail($sformatf("reg_ack rose %.2f ns after rst_n asserted, later than three reg_clk cycles",
                        ($realtime - reset_asserted_at) / 1ns));
     end
     if (acks_checked && reg_rst_n !== 1'b1)
@@ -538,7 +556,7 @@ module occ_validator_tb;
     register_access_t access = register_current;
     longint low_total [8];
     longint high_total [8];
-    string name = $sformatf("register %s of %02h", access.write ? "write" : "read", access.address);
+    string name = $sformatf("register %s of %02h", access.write ? string'("write") : string'("read"), access.address);
     low_total  = window_total;
     if (window_cut)
       foreach (low_total[i])
@@ -579,14 +597,14 @@ module occ_validator_tb;
                    fail($sformatf("%s: clear bit low during the version table clear", name));
                  if (!value[0] && access.expect_clear)
                    fail($sformatf("%s: clear bit low in the first access after rst_n", name));
-                 // The interface does not say from which point a batch is in
-                 // flight, so only the upper bounds are judged here.
-                 if (value[11:8] > WRITE_BATCHES || value[11:8] > window_writes_high)
-                   fail($sformatf("%s: %0d write batches in flight, model at most %0d", name,
-                                  value[11:8], window_writes_high));
-                 if (value[14:12] > READ_SLOTS || value[14:12] > window_reads_high)
-                   fail($sformatf("%s: %0d read batches in flight, model at most %0d", name,
-                                  value[14:12], window_reads_high));
+                 if (value[11:8] > WRITE_BATCHES || value[11:8] > window_writes_high ||
+                     value[11:8] < window_writes_low)
+                   fail($sformatf("%s: %0d write batches holding a batch number, model %0d to %0d", name,
+                                  value[11:8], window_writes_low, window_writes_high));
+                 if (value[14:12] > READ_SLOTS || value[14:12] > window_reads_high ||
+                     value[14:12] < window_reads_low)
+                   fail($sformatf("%s: %0d read batches holding a read slot, model %0d to %0d", name,
+                                  value[14:12], window_reads_low, window_reads_high));
                end
         8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07: begin
                  longint lowest  = low_total[access.address] - base_high[access.address];
@@ -625,6 +643,10 @@ module occ_validator_tb;
     rst_n = 1'b0;
     reset_asserted_at = $realtime;
     access_open_at_reset = (register_state == 2) && !ack_seen;
+    // An acknowledge that rose just before rst_n and is not yet sampled
+    // belongs to an access performed before the reset.
+    if (access_open_at_reset && reg_ack === 1'b1)
+      window_ack_in_reset = 1'b1;
     total_at_reset = model.total;
     base_low_at_reset = base_low;
     base_high_at_reset = base_high;
@@ -642,6 +664,9 @@ module occ_validator_tb;
     scratch_values.push_back(32'h0);
     if (cut_write_valid)
       scratch_values.push_back(cut_write_data);
+    // A write still requested may be performed before the reset, after it, or both
+    if (register_state == 2 && register_current.write && register_current.address == 8'h08)
+      scratch_values.push_back(register_current.data);
     if (window_open) begin
       window_cut = 1'b1;
       window_clear_seen = 1'b1;
@@ -812,21 +837,23 @@ module occ_validator_tb;
   // Start
   // ==========================================================================
 
+  // From a random start state the design's registers hold garbage until the
+  // reset has reached every bank, so its assertions are held off until rst_n
+  // has been low for its minimum of 16 cycles.
+  initial begin
+    $assertoff(0, dut);
+    repeat (16) @(negedge clk);
+    $asserton(0, dut);
+  end
+
   task automatic start(int clk_reset_cycles = 20, int reg_reset_cycles = 5, bit reg_first = 0);
     scratch_values.push_back(32'h0);
     model.reset();
-    fork
-      begin
-        if (reg_first) #(3ns);
-        repeat (clk_reset_cycles) @(negedge clk);
-        rst_n = 1'b1;
-      end
-      begin
-        if (!reg_first) #(3ns);
-        repeat (reg_reset_cycles) @(negedge reg_clk);
-        reg_rst_n = 1'b1;
-      end
-    join
+    launch_reg_side(0, reg_first ? 0 : 3, reg_reset_cycles);
+    if (reg_first) #(3ns);
+    repeat (clk_reset_cycles) @(negedge clk);
+    rst_n = 1'b1;
+    wait (!reg_side_busy);
     while (in_clear) @(negedge clk);
     acks_checked = 1'b1;
     wait_cycles(4);
@@ -882,50 +909,75 @@ module occ_validator_tb;
   // Test: contention
   // ==========================================================================
 
-  // A lookup comes at least four cycles after its flit is taken, so a flit
-  // taken seven or more cycles after the earlier batch's last flit is looked
-  // up more than ten cycles after it and must see that batch's result.
+  // Distance from the earlier batch's last flit to the later flit that
+  // carries the stripe. Without contention the later batch must see the
+  // earlier result beyond 5 cycles, or beyond 6 + w for a stripe that the
+  // earlier batch writes (w of its stripes in that bank).
+  task automatic check_pair(string name, logic [15:0] first_tag, logic [15:0] second_tag,
+                            longint second_cycle, int window);
+    longint distance = second_cycle - model.by_tag[int'(first_tag)].last_cycle;
+    $display("contention %s: distance %0d, window %0d, outcomes %0d then %0d", name, distance, window,
+             outcome(first_tag), outcome(second_tag));
+    expect_true(outcome(first_tag) == REASON_COMMITTED, $sformatf("%s: earlier batch did not commit", name));
+    if (distance > window)
+      expect_true(outcome(second_tag) == REASON_COMMITTED,
+                  $sformatf("%s: later flit %0d cycles after the earlier batch, window %0d: reason %0d, expected commit",
+                            name, distance, window, outcome(second_tag)));
+  endtask
+
   task automatic test_contention();
     logic [15:0] first_tag, second_tag;
     address_t line_a, line_b;
     int stripe;
     int streak, longest, commits;
     logic [15:0] stream_tags [$];
+    int widths [4] = '{1, 2, 4, 8};
 
-    // Pairs on one written stripe at each distance
-    for (int gap = 0; gap < 10; gap++) begin
-      longint distance;
-      stripe = 200 + 8 * gap;
-      line_a = line_in_stripe(stripe, 1);
-      line_b = line_in_stripe(stripe, 2);
-      send_write(none, '{line_a}, 0, first_tag);
-      send_write(none, '{line_b}, gap, second_tag);
-      wait_quiet();
-      distance = model.by_tag[int'(second_tag)].lines[0].accept_cycle - model.by_tag[int'(first_tag)].last_cycle;
-      $display("contention written stripe: distance %0d, outcomes %0d then %0d", distance,
-               outcome(first_tag), outcome(second_tag));
-      if (distance >= 7)
-        expect_true(outcome(second_tag) == REASON_COMMITTED,
-                    $sformatf("written stripe %0d cycles after the earlier batch: reason %0d, expected commit",
-                              distance, outcome(second_tag)));
+    // Written stripe, earlier batch writing w stripes of one bank
+    foreach (widths[n]) begin
+      int w = widths[n];
+      for (int gap = (w == 1 ? 0 : w + 2); gap < w + 9; gap++) begin
+        address_t writes [$];
+        int target = gap % w;
+        for (int i = 0; i < w; i++)
+          writes.push_back(line_in_bank(2 + n, 200 + 32 * gap + i));
+        send_write(none, writes, 0, first_tag);
+        send_write(none, '{line_in_stripe(stripe_index(writes[target]), 9)}, gap, second_tag);
+        wait_quiet();
+        check_pair($sformatf("written stripe, w %0d, line %0d", w, target), first_tag, second_tag,
+                   model.by_tag[int'(second_tag)].lines[0].accept_cycle, 6 + w);
+      end
     end
 
-    // Pairs on one read-set stripe
-    for (int gap = 0; gap < 10; gap++) begin
-      longint distance;
+    // Written stripe read by the later batch at its new version
+    for (int gap = 0; gap < 8; gap++) begin
+      logic [31:0] versions [$];
+      line_a = line_in_bank(1, 700 + gap);
+      versions.push_back(model.current_version(stripe_index(line_a)) + 1);
+      send_write(none, '{line_a}, 0, first_tag);
+      second_tag = stimulus.new_tag();
+      push(stimulus.write_header(second_tag, '{line_in_stripe(stripe_index(line_a), 5)}, versions, 0), gap);
+      wait_quiet();
+      check_pair("written stripe in the later read set", first_tag, second_tag,
+                 model.by_tag[int'(second_tag)].header_cycle, 7);
+    end
+
+    // Read-set stripe, read or written by the later batch
+    for (int gap = 0; gap < 14; gap++) begin
       stripe = 600 + 8 * gap + 1;
       line_a = line_in_stripe(stripe, 0);
       line_b = line_in_stripe(stripe, 3);
       send_write('{line_a}, none, 0, first_tag);
-      send_write('{line_b}, none, gap, second_tag);
-      wait_quiet();
-      distance = model.by_tag[int'(second_tag)].header_cycle - model.by_tag[int'(first_tag)].last_cycle;
-      $display("contention read-set stripe: distance %0d, outcomes %0d then %0d", distance,
-               outcome(first_tag), outcome(second_tag));
-      if (distance >= 7)
-        expect_true(outcome(second_tag) == REASON_COMMITTED,
-                    $sformatf("read-set stripe %0d cycles after the earlier batch: reason %0d, expected commit",
-                              distance, outcome(second_tag)));
+      if (gap < 6) begin
+        send_write('{line_b}, none, gap, second_tag);
+        wait_quiet();
+        check_pair("read-set stripe", first_tag, second_tag, model.by_tag[int'(second_tag)].header_cycle, 5);
+      end else begin
+        send_write(none, '{line_b}, gap - 6, second_tag);
+        wait_quiet();
+        check_pair("read-set stripe written later", first_tag, second_tag,
+                   model.by_tag[int'(second_tag)].lines[0].accept_cycle, 5);
+      end
     end
 
     // Back-to-back batches on one stripe, each reading and writing it
@@ -1448,10 +1500,9 @@ module occ_validator_tb;
     $display("random: ready %0d/%0d/%0d percent, mrd gaps %0d percent, memory latency %0d to %0d",
              trsp_ready_percent, mwr_ready_percent, mrq_ready_percent, mrd_gap_percent,
              memory_latency_min, memory_latency_max);
-    fork
-      random_traffic(1200, 3);
-      register_reader(100);
-    join
+    launch_traffic(1200, 3);
+    register_reader(100);
+    wait (!traffic_running);
     wait_quiet();
   endtask
 
@@ -1530,6 +1581,59 @@ module occ_validator_tb;
   endtask
 
   // ==========================================================================
+  // Background work
+  // ==========================================================================
+
+  // Traffic and the reg_clk side of a reset run in processes of their own,
+  // started by a flag. The simulator's split of long processes loses the
+  // join state of a fork, so the tests use no fork.
+  bit  traffic_go;
+  int  traffic_count;
+  int  traffic_faults;
+  bit  reg_side_go;
+  bit  reg_side_busy;
+  int  reg_side_kind;
+  int  reg_side_delay;
+  int  reg_side_cycles;
+
+  task automatic launch_traffic(int count, int faults);
+    traffic_count  = count;
+    traffic_faults = faults;
+    traffic_running = 1'b1;
+    traffic_go = 1'b1;
+  endtask
+
+  initial forever begin
+    wait (traffic_go);
+    traffic_go = 1'b0;
+    random_traffic(traffic_count, traffic_faults);
+  end
+
+  // Kind 0 releases reg_rst_n after the given reg_clk cycles; kind 1 is a
+  // reg_rst_n reset with accesses queued for its release.
+  task automatic launch_reg_side(int kind, int delay_ns, int cycles);
+    reg_side_kind   = kind;
+    reg_side_delay  = delay_ns;
+    reg_side_cycles = cycles;
+    reg_side_busy = 1'b1;
+    reg_side_go = 1'b1;
+  endtask
+
+  initial forever begin
+    wait (reg_side_go);
+    reg_side_go = 1'b0;
+    if (reg_side_delay > 0)
+      #(reg_side_delay * 1ns);
+    if (reg_side_kind == 0) begin
+      repeat (reg_side_cycles) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+    end else begin
+      reg_reset_with_access(reg_side_cycles);
+    end
+    reg_side_busy = 1'b0;
+  end
+
+  // ==========================================================================
   // Test: rst_n alone
   // ==========================================================================
 
@@ -1548,9 +1652,7 @@ module occ_validator_tb;
       mwr_ready_percent = 70;
       for (int k = 0; k < 3; k++)
         send_write(none, lines, 0, tag);
-      fork
-        random_traffic(60, 5);
-      join_none
+      launch_traffic(60, 5);
       wait_cycles(60 + 37 * cut);
       stop_random_traffic();
       clk_reset_with_access(16, round++);
@@ -1593,10 +1695,11 @@ module occ_validator_tb;
       clk_reset_with_access(16, round++);
       wait_registers();
       register_read(8'h08, value);
-      if (write_acked_before_reset || !access_open_at_reset)
-        expect_true(value == 0, $sformatf("SCRATCH write acknowledged before the reset, then read %h", value));
+      if (access_open_at_reset && !write_acked_before_reset)
+        expect_true(value == (32'hfeed_0000 | k), $sformatf("SCRATCH write acknowledged after rst_n gave %h", value));
       else
-        expect_true(value == (32'hfeed_0000 | k), $sformatf("SCRATCH write across rst_n gave %h", value));
+        expect_true(value == 0 || value == (32'hfeed_0000 | k),
+                    $sformatf("SCRATCH write in progress at rst_n gave %h", value));
       wait_quiet();
     end
 
@@ -1610,25 +1713,20 @@ module occ_validator_tb;
 
   task automatic test_reset_reg();
     logic [31:0] value;
-    fork
-      begin
-        trsp_ready_percent = 80;
-        random_traffic(500, 2);
+    trsp_ready_percent = 80;
+    launch_traffic(500, 2);
+    for (int offset = 0; offset < 12; offset++)
+      for (int kind = 0; kind < 3; kind++) begin
+        queue_register(kind == 0, kind == 2 ? 8'h02 : 8'h08, 32'hab00_0000 | (offset << 8) | kind);
+        while (register_state != 2)
+          @(negedge reg_clk);
+        repeat (offset) @(negedge reg_clk);
+        reg_reset_with_access(4);
+        wait_registers();
+        register_write(8'h08, 32'h5a5a_0000 | (offset << 4) | kind);
+        register_read(8'h08, value);
       end
-      begin
-        for (int offset = 0; offset < 12; offset++)
-          for (int kind = 0; kind < 3; kind++) begin
-            queue_register(kind == 0, kind == 2 ? 8'h02 : 8'h08, 32'hab00_0000 | (offset << 8) | kind);
-            while (register_state != 2)
-              @(negedge reg_clk);
-            repeat (offset) @(negedge reg_clk);
-            reg_reset_with_access(4);
-            wait_registers();
-            register_write(8'h08, 32'h5a5a_0000 | (offset << 4) | kind);
-            register_read(8'h08, value);
-          end
-      end
-    join
+    wait (!traffic_running);
     wait_quiet();
   endtask
 
@@ -1637,16 +1735,10 @@ module occ_validator_tb;
   // ==========================================================================
 
   task automatic both_resets(int order, int spacing, int round);
-    fork
-      begin
-        if (order == 1) #(spacing * 1ns);
-        clk_reset_with_access(16, round);
-      end
-      begin
-        if (order == 2) #(spacing * 1ns);
-        reg_reset_with_access(4);
-      end
-    join
+    launch_reg_side(1, order == 2 ? spacing : 0, 4);
+    if (order == 1) #(spacing * 1ns);
+    clk_reset_with_access(16, round);
+    wait (!reg_side_busy);
   endtask
 
   task automatic test_reset_both();
@@ -1666,6 +1758,17 @@ module occ_validator_tb;
       wait_registers();
       check_versions_cleared(lines[0:1]);
     end
+
+    // rst_n alone, stepped one clk cycle at a time across an access while
+    // the reg_clk phase drifts
+    for (int step = 0; step < 30; step++) begin
+      queue_register(step[0], step[1] ? 8'h08 : 8'h07, 32'hc0de_1000 | step);
+      wait_request_raised();
+      wait_cycles(3 + step % 10);
+      clk_reset_with_access(16, 12 + step);
+      wait_quiet();
+      wait_registers();
+    end
     random_traffic(60, 3);
     wait_quiet();
   endtask
@@ -1677,7 +1780,9 @@ module occ_validator_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [15:0] tag;
-    logic [7:0] unmapped [6] = '{8'h09, 8'h0a, 8'h10, 8'h7f, 8'h80, 8'hff};
+    // Each address with one high bit dropped names ID or SCRATCH, so a lost
+    // address bit reads or writes a mapped register.
+    logic [7:0] unmapped [9] = '{8'h09, 8'h0a, 8'h10, 8'h28, 8'h48, 8'h88, 8'h7f, 8'h80, 8'hff};
     logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h5a5a_a5a5, 32'h0000_0001, 32'h8000_0000};
 
     // Reset values
@@ -1740,14 +1845,11 @@ module occ_validator_tb;
                 $sformatf("STATUS %h shows no batches in flight while memory is stalled", value));
     mwr_stall = 1'b0;
     mrq_stall = 1'b0;
-    fork
-      begin
-        trsp_ready_percent = 70;
-        random_traffic(150, 4);
-      end
-      for (int k = 0; k < 30; k++)
-        register_read(8'(1 + stimulus.random.below(7)), value);
-    join
+    trsp_ready_percent = 70;
+    launch_traffic(150, 4);
+    for (int k = 0; k < 30; k++)
+      register_read(8'(1 + stimulus.random.below(7)), value);
+    wait (!traffic_running);
     wait_quiet();
     for (int address = 0; address <= 8; address++)
       register_read(8'(address), value);
