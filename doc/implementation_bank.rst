@@ -28,6 +28,10 @@ run rebuilds from the committed RTL with the make targets of the flow
    ====== ============================================ ========================
    S1     synthesis, ``LOCK_DEPTH`` = 32               commit ``454d1f4``
    P1     floorplan, scan, placement of S1             commit ``454d1f4``
+   G1-G4  clock tree, repair and global route of S1    commit ``bef195e``
+   R1     G4 routed, filled, streamed; views           commit ``bef195e``
+   R2     R1 with a clock buffer for each memory       commit ``bef195e``
+   F1, F2 whole sign-off runs of R1 and R2             commit ``bef195e``
    ====== ============================================ ========================
 
 2. Outline
@@ -133,6 +137,12 @@ routed, with a row halo on each side. The staging strip holds its buffers
 (2.0 um) at about 50%. In run P1, 80 repair buffers lay in the channel and
 263 in the staging strip.
 
+From run G3 on, the staging strip is 8.64 um wide. With 4.32 um the drain's
+flops were packed right behind the strip, in the column that also carries
+the lower staging memory's data north, and global routing overflowed there
+(section 9.1). No cell stands on a memory's pin keep-out, because the rows
+end 1.08 um before each macro.
+
 4. Pins
 =======
 
@@ -173,6 +183,21 @@ across each macro. The core grid's M5 straps cross them, and a macro grid
 puts in the M4 to M5 vias (run P1: 427 for each net on a staging memory and
 88 on a version memory). No strap lies above M6, so no cut pitch needs to be
 given.
+
+Sign-off run F2 feeds each net over its 21 M6 pin straps and puts the
+power of its workload on the grid. The figures are listed below.
+
+.. table:: Grid figures (F2)
+
+   =================================== =====================
+   Figure                              Value
+   =================================== =====================
+   power, typical corner               48.0 mW
+   of it, memories                     39.7 mW
+   of it, clock network                2.1 mW
+   static drop, worst net              4.37 mV (0.62%)
+   drop allowed to the bank            1.0%
+   =================================== =====================
 
 Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um in each row and at both
 ends of each row piece, also in the 10.81 um rows of the version channel,
@@ -269,13 +294,182 @@ west half of its strip and back up the east half in bands of 3 um, from
 inverts the shifted bit. Run P1 has 2,220, 2,220, 2,220 and 2,221 flops in
 chains 0 to 3, and the placement check traces every chain to its port.
 
-8. Open points
-==============
+8. Clock tree
+=============
 
-* Hold is not repaired before the clock tree, so the hold-buffer room of
-  section 3.2 is not yet proved.
-* Routing demand at the pin faces and the north edge (1,320 pins on
-  138 um) is not judged before global routing.
-* The views in ``build/occ_bank/views`` are taken from the placed bank with
-  ideal clocks, and the memories have typical views only. Their figures are
-  estimates until the bank is routed.
+8.1 Tree
+--------
+
+The tree is built of BUFx12 cells from the clock pin at the middle of the
+north edge, with its skew bounded by 30 ps. Clock wires are estimated with
+the resistance of M5, on which the trunks are routed. The figures of run R2
+are listed below, as the tree builder gave them at the slow corner.
+
+.. table:: Clock tree (R2)
+
+   =================================== =====================
+   Figure                              Value
+   =================================== =====================
+   sinks (scan flops and clock gates)  8,881 and 146
+   clock buffers                       630 and 6 for memories
+   levels                              6
+   latency                             281.4 to 321.7 ps
+   skew of the tree                    40.3 ps
+   largest slew at a register          44.9 ps
+   clock wire                          23,212 um
+   =================================== =====================
+
+8.2 Memory clocks
+-----------------
+
+The tree builder puts macros on a tree of their own, which clocks them well
+ahead of the registers and costs a chain of hold buffers at every memory
+input. The ten memory clock pins (``clk`` of each staging memory, ``wclk``
+and ``rclk`` of each version memory) are therefore taken off the clock net
+before the tree is built. After it, each memory gets a copy of the leaf
+buffer that stands nearest to its clock pins, fed from the same net and
+placed 2 um in front of the pin face, so the memory is clocked with the
+registers of that leaf.
+
+In run R1 the memory pins were joined to the nearest leaf net itself. A
+version memory's two clock pins load 50 fF, and the leaf drivers stood
+between 5.8 um and 28.1 um away, so 112 register clock pins on three leaves saw
+up to 138 ps of slew at the typical corner (F1), against a limit of 60 ps.
+With a buffer of its own for each memory (R2) the worst register clock
+slew at the typical corner is 51.8 ps and the memory clock pins see
+21.9 ps to 40.2 ps.
+
+8.3 Repair after the tree
+-------------------------
+
+The port delays count from the mean clock arrival at the registers, which
+only the built tree gives, so the functional SDC is read again once the
+tree stands. Setup and hold are then repaired at the slow and the fast
+corner, with a hold margin of 10 ps, which covers the few ps that hold
+loses from global routes to extracted wires.
+
+Every input register at a port needs hold padding. The input's minimum
+delay is 0 from the mean arrival, so a register clocked at or after the
+mean misses hold by the early and late spread of its own clock, the 8 ps
+uncertainty and its hold time, about 35 ps at the fast corner before its
+input buffer. Each memory input needs about 50 ps, and scan shift paths
+between neighbouring flops on different leaves need some too. The delay
+cells HB1xp67 to HB4xp67, which the platform's pattern for weak cells
+bars, are freed for this, so one cell does the work of two to four
+buffers. The hold cells of each run are listed in section 9.1.
+
+9. Routing
+==========
+
+9.1 Global route
+----------------
+
+Global routing uses M2 to M6 with the platform's adjustment of 0.25 on
+every layer. The runs that led to the layout of R1 are listed below, with
+overflow counted in gcell edges over the adjusted capacity.
+
+.. table:: Global route (G1 to G4)
+
+   ==== =================================== =============== ========== ========== ========
+   Run  Change                              Hold cells      Overflow   Overflow   Slack
+                                            (tree + route)  (first)    (final)    (ps)
+   ==== =================================== =============== ========== ========== ========
+   G1   placement of P1                     4,842 + 853     14         1          +57.1
+   G2   HB cells freed                      3,043 + 1,375   13         3          +36.4
+   G3   staging strip 8.64 um               2,690 + 1,177   1          1          +23.5
+   G4   placement at 90% routing demand     3,149 + 1,377   1          0          +24.7
+   R2   a clock buffer for each memory      2,845 + 1,458   1          0          +31.1
+   ==== =================================== =============== ========== ========== ========
+
+The overflow of G1 and G2 lay in one column, 88 to 103 um in x and 54 to
+72 um in y, in front of the staging pin faces. About 100 vertical routes
+crossed y = 58 um in each 2 um of it, against 10 to 40 further west. They
+carry the data of the lower staging memory to the drain and the north
+edge, beside the wires of the drain's own flops. Widening the staging
+strip moved those flops west (G3), and global placement now swells cells
+until routing demand is at most 90% of capacity, which leaves room for
+the hold cells that come after it (G4). The north edge, with its 1,320
+pins, had no overflow in any run.
+
+9.2 Detailed route and fill
+---------------------------
+
+Detailed routing of R2 ended with no violation after six iterations
+(2,897, 562, 188, 47, 20 and 0 violations), in under a minute on 8
+threads. Fill cells and decaps then fill every row. The figures of run R2
+are listed below.
+
+.. table:: Routed bank (R2)
+
+   =================================== =====================
+   Figure                              Value
+   =================================== =====================
+   router violations                   0
+   signal wire                         312,183 um
+   vias                                344,839
+   cells (taps and fill aside)         31,028
+   of them hold delay cells (HB)       6,135
+   cell area                           5,417.3 um2
+   utilization, macros counted         63%
+   taps, fill cells, decaps            1,984, 17,411, 23,949
+   =================================== =====================
+
+10. Routed timing
+=================
+
+The flow's last report reads the SPEF once for each corner. Sign-off
+extracts again and times each mode and corner in a session of its own.
+The worst slacks of run F2 are listed below, in ps.
+
+.. table:: Routed slack (F2)
+
+   ========= ========= ========= ========= =========
+   Corner    Setup,    Hold,     Setup,    Hold,
+             ``func``  ``func``  ``shift`` ``shift``
+   ========= ========= ========= ========= =========
+   SS        +51.1     +31.5     +3,201    +31.5
+   TT        +148.1    +18.9     +3,298    +18.9
+   FF        +198.9    +8.3      +3,349    +8.3
+   ========= ========= ========= ========= =========
+
+The clock reaches the registers 276 ps after the clock pin on average at
+SS (194 ps at TT, 147 ps at FF), with 35.5 ps of skew. The registers at the
+ports lie within 17.8 ps of that mean, against 50 ps allowed, and the
+slowest register clock edge is 30.4 ps at TT.
+
+11. Views for the top
+=====================
+
+The views are written from the routed bank of run R2 (``6_final.odb`` and
+its SPEF),
+one corner a session, from the functional SDC without its driving cells
+and with propagated clocks, so that each model carries the bank's own clock
+latency. ``build/occ_bank/views`` holds ``occ_bank.lef``, whose supply pins
+are the 21 M6 straps of each net, ``occ_bank_slow.lib``,
+``occ_bank_typical.lib``, ``occ_bank_fast.lib`` and ``occ_bank.gds``. At
+the sharpest clock slew of the tables, the clock-tree path into the bank
+is 121.7 ps at the least in the fast view and 278.1 ps at the most in the
+slow view, which the top's tree has to meet.
+
+12. Sign-off
+============
+
+Run F2 (``make signoff-occ_bank SIGNOFF_ARGS=--record``, 38 minutes on the
+layout of R2) passed 25 checks, among them timing in both modes at every
+corner, clocks, electrical limits, routing, DRC, LVS, grid, IR drop,
+power, structure, macros, equivalence with the synthesized netlist and
+with the RTL, and gate-level simulation of both netlists. It failed
+``mutants`` (76.7% caught, against 85%) and ``coverage``, which both judge
+the bench. The coverage runs had started on the bench as it stood before
+its latest commit, whose ``reset_both`` run failed; a later run of
+``coverage`` alone on the new bench passed its items. The misses and their
+causes stand in ``signoff/pending``, and the figures of F2 in
+``runs/signoff.csv``.
+
+13. Open points
+===============
+
+* The memories have typical views only, so their paths and their power are
+  estimates at every corner.
+* Scan shift paths take about a third of the hold cells. A chain order that
+  follows the clock leaves could save most of them.

@@ -20,6 +20,14 @@ or detailed routing.
    ===== ======== ============== ========== ====== ====== ====== ========= ===== ======== ===========================
    S1    454d1f4  occ_bank       synthesis  +5     0                              22,887   4,064.8
    P1    454d1f4  occ_bank       placement  +48.3  0                              26,177
+   G1    bef195e  occ_bank       global rt  +57.1  0      +10.0  1 edge                  5,643
+   G2    bef195e  occ_bank       global rt  +36.4  0      +10.1  3 edges                 5,483
+   G3    bef195e  occ_bank       global rt  +23.5  0      +10.2  1 edge                  5,417
+   G4    bef195e  occ_bank       global rt  +24.7  0      +11.0  0                       5,445
+   R1    bef195e  occ_bank       GDS        +32.2  0      +4.1   0         0     31,503   5,445.2
+   F1    bef195e  occ_bank       sign-off   +51.5  0      +5.0   0         0     31,503   5,445.2
+   R2    bef195e  occ_bank       GDS        +48.3  0      +9.5   0         0     31,028   5,417.3
+   F2    bef195e  occ_bank       sign-off   +51.1  0      +8.3   0         0     31,028   5,417.3
    T1    07c325a  occ_validator  synthesis  -7                                    57,142   9,537.6 (with estimates)
    T2    0b74573  occ_validator  synthesis  +3                                    41,664
    ===== ======== ============== ========== ====== ====== ====== ========= ===== ======== ===========================
@@ -31,3 +39,7 @@ The records:
 * ``r02_top_size.rst``: the top's first synthesis above its size limit and
   the leaner top that followed.
 * ``r03_bank_placement.rst``: the bank's first floorplan and placement.
+* ``r04_bank_clock_tree.rst``: the bank's clock tree, hold cells and the
+  overflow in front of the staging memories.
+* ``r05_bank_signoff.rst``: the bank routed to GDS, its views and its first
+  whole sign-off run.

@@ -29,3 +29,33 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ---- Layout ------------------------------------------------------------------
+# The routed bank goes to sign-off as DEF, with the GDS streamed from it.
+[files]
+synth = "build/occ_bank/synth/occ_bank.v"
+def   = "build/occ_bank/final/occ_bank.def"
+gds   = "build/occ_bank/final/occ_bank.gds"
+
+# ---- Scan ----------------------------------------------------------------------
+# The flip-flops are swapped for scan flip-flops after the floorplan and
+# stitched into four chains after global placement, so the synthesized
+# netlist has neither. The RTL ties scan_out low.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are put in by the layout flow, after synthesis"
+
+# ---- Structure -----------------------------------------------------------------
+# test_mode is one of the scan ports that every level carries (interface
+# specification, section 2.4). It bypasses the reset synchronizers, which
+# stand at the top, so the bank has no logic that reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the reset synchronizers that test_mode bypasses are at the top; the bank only carries the port"
+
+# ---- Power ---------------------------------------------------------------------
+[power]
+mode = "func"

@@ -50,7 +50,42 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # ---- Placement -------------------------------------------------------------
 export PLACE_DENSITY                 = 0.60
+# About 4,000 hold cells come after placement, most of them at the memory
+# faces and the ports. The placer swells cells until routing demand is 90%
+# of capacity, not 100%, to leave their wires room.
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL         = $(DESIGN_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL         = $(DESIGN_DIR)/checks.tcl
 
 export SCAN_CHAINS = 4
+
+# ---- Clock tree ------------------------------------------------------------
+# The stock repair after the tree is skipped: post_cts.tcl reads the SDC
+# again once the tree stands, so that the port budgets count from the mean
+# arrival of the built tree, and repairs then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export TIMING_SDC             = constraints/occ_bank_func.sdc
+
+# A BUFx12 tree with a bound on skew, which the builder would otherwise
+# spend on data paths. 30 ps keeps the port registers well inside the
+# 50 ps that sign-off allows them around the mean arrival.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx12_ASAP7_75t_R \
+                  -max_skew 30
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ---- Global route ----------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# ---- Reports ---------------------------------------------------------------
+# The hooks write their own reports, so the stock metrics are left out.
+export SKIP_REPORT_METRICS = 1
+
+# ---- Detailed route and fillers --------------------------------------------
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route.tcl
+
+# ---- Final -----------------------------------------------------------------
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl

@@ -84,6 +84,9 @@ set channel_lx [expr {$west_x + $version_w}]
 create_blockage -soft -region [list $channel_lx $column_y $east_x \
   [expr {$upper_y + $version_h}]]
 
-set strip 4.32
+# The strip is twice the width that the staging buffers need. The lower
+# memory's data runs north past the upper one's face, and with a narrower
+# strip the drain's flops packed in beside it and global routing overflowed.
+set strip 8.64
 create_blockage -soft -region [list [expr {$staging_x - $strip}] $staging_y \
   $staging_x [expr {$staging_upper_y + $staging_h}]]
