@@ -2,12 +2,18 @@
 # flow_top.mk : top level floorplan, placement and early checks
 # ============================================================================
 
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
 TOP_NAME      := occ_validator
 TOP_BUILD     ?= build/$(TOP_NAME)
-TOP_NETLIST   ?= build/synth/$(TOP_NAME)/$(TOP_NAME).v
+TOP_SYNTH     ?= build/synth/$(TOP_NAME)
+TOP_NETLIST   ?= $(TOP_SYNTH)/$(TOP_NAME).v
 BANK_LEF      ?= build/occ_bank/views/occ_bank.lef
 BANK_LIB_SLOW ?= build/occ_bank/views/occ_bank_slow.lib
 TOP_THREADS   ?= 4
+
+GATESYN ?= gatesyn
 
 TOP_FLOW    := flow/$(TOP_NAME)
 TOP_SDC     := constraints/$(TOP_NAME)_func.sdc
@@ -39,8 +45,9 @@ endef
 
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(BANK_LEF) $(BANK_LIB_SLOW) $(TOP_SDC) \
 	$(TOP_FLOW)/config.mk $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/floorplan.tcl \
-	$(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl
-TOP_PLACE_INPUTS   := $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/place.tcl
+	$(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl flow/scan/scan_replace.tcl
+TOP_PLACE_INPUTS   := $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/place.tcl \
+	flow/scan/scan_stitch.tcl
 TOP_REPORT_INPUTS  := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/placed_report.tcl
 TOP_ROUTE_INPUTS   := $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/congestion.tcl
 TOP_PICTURE_INPUTS := $(TOP_PLACED) $(TOP_FLOW)/picture.tcl
@@ -50,6 +57,25 @@ $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,report,$(TOP_REPORT_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stamp,picture,$(TOP_PICTURE_INPUTS)))
+
+# ---- Synthesis -------------------------------------------------------------
+# design.json's sources without the bank's own, which stays a black box timed
+# by its slow view.
+TOP_ALL_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_RTL      := $(filter-out rtl/occ_bank%.sv rtl/occ_version_ram.sv rtl/occ_staging_ram.sv,$(TOP_ALL_RTL))
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(BANK_LIB_SLOW) $(BANK_LEF) tools/synth.tcl
+
+$(eval $(call top_stamp,synth,$(TOP_SYNTH_INPUTS)))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth.sum
+	rm -rf $(TOP_SYNTH)
+	mkdir -p $(TOP_SYNTH)
+	SYNTH_TOP=$(TOP_NAME) SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_MACRO_LIBS="$(BANK_LIB_SLOW)" SYNTH_MACRO_LEFS="$(BANK_LEF)" \
+	  $(GATESYN) tools/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	grep -E 'FLOW-040|FLOW-042' $(TOP_SYNTH)/synth.log || true
 
 # ---- Floorplan -------------------------------------------------------------
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
@@ -78,14 +104,24 @@ $(TOP_PICTURE): $(TOP_STAMPS)/picture.sum
 		TOP_PLACED=$(abspath $(TOP_PLACED)) TOP_PICTURE=$(abspath $@)
 
 # ---- Targets ---------------------------------------------------------------
-.PHONY: top-floorplan top-place top-report top-congestion top-picture top-early FORCE
+.PHONY: synth-occ_validator top-floorplan top-place top-report top-congestion top-picture top-early \
+	top-early-synth FORCE
+synth-occ_validator: $(TOP_NETLIST)
 top-floorplan:  $(TOP_RESULTS)/2_floorplan.odb
 top-place:      $(TOP_RESULTS)/3_place.odb
 top-report:     $(TOP_PLACED)
 top-congestion: $(TOP_REPORTS)/3_congestion.rpt
 top-picture:    $(TOP_PICTURE)
 
+# TOP_SIGNOFF_ARGS takes, for one, -D bank_views=DIR for a copy of the views.
+TOP_SIGNOFF_ARGS ?=
+
 top-early: $(TOP_PLACED)
-	signoff run signoff/$(TOP_NAME).toml -j $(TOP_THREADS) --early $(TOP_PLACED) --out $(TOP_BUILD)/early
+	signoff run signoff/$(TOP_NAME).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) \
+		--early $(TOP_PLACED) --out $(TOP_BUILD)/early
+
+top-early-synth: $(TOP_NETLIST)
+	signoff run signoff/$(TOP_NAME).toml -j $(TOP_THREADS) $(TOP_SIGNOFF_ARGS) \
+		--early $(TOP_NETLIST) --out $(TOP_BUILD)/early_synth
 
 FORCE:

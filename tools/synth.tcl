@@ -2,8 +2,10 @@
 # synth.tcl : synthesis of one level with gatesyn
 # ============================================================================
 
-# Settings come from the environment, as tools/flow.mk gives them:
-# SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS, PLATFORM_DIR.
+# Settings come from the environment, as tools/flow.mk and tools/flow_top.mk
+# give them: SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS,
+# PLATFORM_DIR, and for a level with hardened blocks SYNTH_MACRO_LIBS and
+# SYNTH_MACRO_LEFS.
 
 set top      $::env(SYNTH_TOP)
 set out      $::env(SYNTH_OUT)
@@ -25,12 +27,21 @@ foreach vt {L R} {
 }
 read_liberty [list $nldm/fakeregfile_128x64.lib $nldm/fakeram7_64x256.lib]
 
+# Hardened blocks stay black boxes, timed by their own views (SYNTH_MACRO_LIBS,
+# SYNTH_MACRO_LEFS). The RTL then leaves out their sources.
+set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : {}}]
+set macro_lefs [expr {[info exists ::env(SYNTH_MACRO_LEFS)] ? $::env(SYNTH_MACRO_LEFS) : {}}]
+if {[llength $macro_libs]} {
+  read_liberty $macro_libs
+}
+
 read_lef [list \
   $platform/lef/asap7_tech_1x_201209.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/fakeregfile_128x64.lef \
-  $platform/lef/fakeram7_64x256.lef]
+  $platform/lef/fakeram7_64x256.lef \
+  {*}$macro_lefs]
 flow_source $platform/setRC.tcl
 
 # DFFHQx4 has no scan twin, and the scan flops are put in after the
