@@ -65,17 +65,41 @@ set_output_delay {*}$reg_clk_outside -min 0    $register_out
 # ---- Scan ------------------------------------------------------------------
 # scan_en and test_mode are static in every mode and get no delay, so that
 # their fanout is not timed through the reset bypass and the scan muxes.
-set scan_in_ports  [get_ports {scan_in[*]}]
-set scan_out_ports [get_ports {scan_out[*]}]
-set scan_max       [expr {0.10 * $clk_period}]
+# Chain 39 holds the reg_clk flops of the top alone, so its ports count from
+# reg_clk. Every other chain shifts on clk, the banks' chains included.
+set clk_chain_in  {}
+set clk_chain_out {}
+for {set bit 0} {$bit < 39} {incr bit} {
+  lappend clk_chain_in  "scan_in\[$bit\]"
+  lappend clk_chain_out "scan_out\[$bit\]"
+}
+set scan_in_ports      [get_ports $clk_chain_in]
+set scan_out_ports     [get_ports $clk_chain_out]
+set reg_scan_in_ports  [get_ports {scan_in[39]}]
+set reg_scan_out_ports [get_ports {scan_out[39]}]
+set scan_max           [expr {0.10 * $clk_period}]
+set reg_scan_max       [expr {0.10 * $reg_clk_period}]
 
 set_input_delay  {*}$clk_outside -max $scan_max $scan_in_ports
 set_input_delay  {*}$clk_outside -min 0         $scan_in_ports
 set_output_delay {*}$clk_outside -max $scan_max $scan_out_ports
 set_output_delay {*}$clk_outside -min 0         $scan_out_ports
 
-# Scan data moves only in shift, at a tenth of the clk rate, so the paths of
-# the chain ports get ten cycles for setup, with hold on the launching edge.
+set_input_delay  {*}$reg_clk_outside -max $reg_scan_max $reg_scan_in_ports
+set_input_delay  {*}$reg_clk_outside -min 0             $reg_scan_in_ports
+set_output_delay {*}$reg_clk_outside -max $reg_scan_max $reg_scan_out_ports
+set_output_delay {*}$reg_clk_outside -min 0             $reg_scan_out_ports
+
+# Scan data moves only in shift, at 10,000 ps a cycle, so the paths of the
+# clk chain ports get ten cycles for setup, with hold on the launching edge.
+# Proof: scan_in reaches only the SI pins of the top's scan flops and the
+# banks' scan_in pins, and an SI pin is captured only while scan_en is 1.
+# scan_out is driven only by the last flop of a chain or a bank's scan_out,
+# and no functional logic reads it. scan_en is 1 only in shift, where the
+# tester clocks at 10,000 ps or slower (the shift constraints time these
+# paths at that period), so no value launched or captured through these
+# ports within a shorter time is ever used. Chain 39 meets one reg_clk
+# period and needs no such exception.
 set_multicycle_path 10 -setup -from $scan_in_ports
 set_multicycle_path 9  -hold  -from $scan_in_ports
 set_multicycle_path 10 -setup -to $scan_out_ports

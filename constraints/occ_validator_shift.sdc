@@ -32,10 +32,23 @@ set reg_clk_outside [at_mean_arrival reg_clk]
 set outside_max     [expr {0.50 * $shift_period}]
 
 # ---- Scan chains -----------------------------------------------------------
-set_input_delay  {*}$clk_outside -max $outside_max [get_ports {scan_in[*]}]
-set_input_delay  {*}$clk_outside -min 0            [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max $outside_max [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0            [get_ports {scan_out[*]}]
+# Chain 39 shifts the top's reg_clk flops, every other chain clk flops.
+set clk_chain_in  {}
+set clk_chain_out {}
+for {set bit 0} {$bit < 39} {incr bit} {
+  lappend clk_chain_in  "scan_in\[$bit\]"
+  lappend clk_chain_out "scan_out\[$bit\]"
+}
+
+set_input_delay  {*}$clk_outside -max $outside_max [get_ports $clk_chain_in]
+set_input_delay  {*}$clk_outside -min 0            [get_ports $clk_chain_in]
+set_output_delay {*}$clk_outside -max $outside_max [get_ports $clk_chain_out]
+set_output_delay {*}$clk_outside -min 0            [get_ports $clk_chain_out]
+
+set_input_delay  {*}$reg_clk_outside -max $outside_max [get_ports {scan_in[39]}]
+set_input_delay  {*}$reg_clk_outside -min 0            [get_ports {scan_in[39]}]
+set_output_delay {*}$reg_clk_outside -max $outside_max [get_ports {scan_out[39]}]
+set_output_delay {*}$reg_clk_outside -min 0            [get_ports {scan_out[39]}]
 
 # ---- Functional ports ------------------------------------------------------
 set clk_in  [get_ports {treq_valid treq_data[*] trsp_ready mrd_valid mrd_data[*] mwr_ready mrq_ready}]

@@ -30,6 +30,21 @@ export MACRO_PLACE_HALO    = 0 0
 export PDN_TCL             = $(OCC_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(OCC_FLOW_DIR)/pins.tcl
 
+# ---- Scan ------------------------------------------------------------------
+# Flops become scan flops after the floorplan, except the two reset
+# synchronizers, whose flops have an asynchronous reset that no scan flop
+# has. The chains are stitched by place after global placement: seven on
+# clk and one on reg_clk, on scan_in[39:32] and scan_out[39:32] (the banks
+# hold the lower 32). A chain must not end on a synchronizer's first stage,
+# since scan_out would then load it.
+export POST_FLOORPLAN_TCL    = $(OCC_ROOT)/flow/scan/scan_replace.tcl
+export SCAN_EXCLUDE          = u_clk_reset.* u_reg_reset.*
+export POST_GLOBAL_PLACE_TCL = $(OCC_ROOT)/flow/scan/scan_stitch.tcl
+export SCAN_CHAINS           = 8
+export SCAN_FIRST            = 32
+export SCAN_DOMAINS          = clk 7 reg_clk 1
+export SCAN_NOT_LAST         = *.stage_one*
+
 # ---- Placement -------------------------------------------------------------
 export PLACE_DENSITY         = 0.40
 export POST_DETAIL_PLACE_TCL = $(OCC_FLOW_DIR)/place.tcl

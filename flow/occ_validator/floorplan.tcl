@@ -4,6 +4,10 @@
 
 source $::env(OCC_FLOW_DIR)/plan.tcl
 
+# The stock floorplan step resizes for timing, and the cell bars would
+# otherwise come only with the placement steps.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The core fills the die, since the grid has no ring and the pins sit on the
 # die edge. The stock floorplan step reads both areas after this hook.
 set ::env(DIE_AREA)  [list 0 0 $::plan::die_width $::plan::die_height]

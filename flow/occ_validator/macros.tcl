@@ -23,19 +23,14 @@ foreach bank {0 1 2 3 4 5 6 7} {
 # The channels carry wires and no cells. The south banks' ports are reached
 # on M7 over the north banks, and buffers that would sit over a bank were
 # otherwise legalized into the channels beside it, which then ran short of
-# vertical tracks. So the rows across the bank array are cut back to the west
-# margin before the taps go in, and only the strip, the west margin and the
-# south margin hold cells.
+# vertical tracks. Rows in the west margin beside the array drew the drivers
+# of bank 1 in the same way, and their wires then crowded into the mouth of
+# the channel between the rows. So no row crosses the height of the bank
+# array, and only the strip and the south margin hold cells.
 set array_bottom [ord::microns_to_dbu $::plan::south_margin]
 set array_top    [ord::microns_to_dbu $::plan::strip_y]
-set array_west   [ord::microns_to_dbu $::plan::array_x]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $array_bottom || [$box yMax] > $array_top} continue
-  set site   [$row getSite]
-  set name   [$row getName]
-  set orient [$row getOrient]
-  set sites  [expr {($array_west - [$box xMin]) / [$site getWidth]}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
 }

@@ -90,18 +90,17 @@ puts [format "north edge: %d pins, %.3f um apart" [llength $wide_pins] $north_st
 
 # ---- West edge -------------------------------------------------------------
 # clk enters at the middle of the strip, where its trunk starts, with rst_n
-# and the scan ports below it. The register port and its clock and reset sit
-# at the middle of the bank array, next to the register port logic.
+# and the scan ports below it. The register port and its clock and reset take
+# the strip's edge above, since no cell stands beside the bank array.
 set strip_middle [expr {$::plan::strip_y + $::plan::strip_height / 2.0}]
 set clock_pins   [concat {clk rst_n} [::plan::ordered_pins {scan_en test_mode scan_in scan_out}]]
 ::plan::place_row $clock_pins left {M4 M6} $strip_middle [expr {$strip_middle - 0.4 * [llength $clock_pins]}] 0.2
 
 set register_pins [concat [::plan::ordered_pins {reg_req reg_write reg_addr reg_wdata}] \
                           {reg_clk reg_rst_n} [::plan::ordered_pins {reg_ack reg_rdata}]]
-set array_middle  [expr {$::plan::array_height / 2.0}]
-set register_span [expr {0.5 * [llength $register_pins]}]
-::plan::place_row $register_pins left {M4 M6} [expr {$array_middle + $register_span / 2.0}] \
-                  [expr {$array_middle - $register_span / 2.0}] 0.2
+set register_top  [expr {$::plan::die_height - 1.0}]
+::plan::place_row $register_pins left {M4 M6} $register_top \
+                  [expr {max($strip_middle + 0.4, $register_top - 0.5 * [llength $register_pins])}] 0.2
 
 set unplaced [lmap bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

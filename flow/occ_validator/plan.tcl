@@ -29,11 +29,13 @@ proc ::plan::snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid
 proc ::plan::snap_up   {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # ---- Strip height from the routing demand ----------------------------------
-# About 2,100 east-west wires cross the strip at its busiest cut, between the
-# trsp_ and mrd_ pins, where the spine, the read data and the drain run side
-# by side. M2 keeps half of its tracks for cell pins and rails, and M4 and M6
-# lose a quarter to vias and blockages.
-set ::plan::strip_wires 2100
+# The busiest cut of the placed top, near the middle of the strip, is
+# crossed by 3,182 east-west nets: the drain data of the two west columns on
+# its way to the mwr_ pins, the spine from the ingress, and the response.
+# The first plan reckoned 2,100, and its strip overflowed. M2 keeps half of
+# its tracks for cell pins and rails, and M4 and M6 lose a quarter to vias
+# and blockages.
+set ::plan::strip_wires 3182
 set ::plan::strip_use   0.70
 set ::plan::track_share {M2 0.50 M4 0.75 M6 0.75}
 

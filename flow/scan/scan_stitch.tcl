@@ -2,12 +2,20 @@
 # scan_stitch.tcl : scan chains stitched by placed location
 # ============================================================================
 
-# SCAN_CHAINS chains run from scan_in[k] to scan_out[k]. The flops must be
-# placed, at least globally. SDFH has only QN, so each stage inverts the
-# shifted bit.
+# SCAN_CHAINS chains run from scan_in[k] to scan_out[k], k counted from
+# SCAN_FIRST (default 0). The flops must be placed, at least globally. SDFH
+# has only QN, so each stage inverts the shifted bit.
+#
+# SCAN_DOMAINS, where set, pairs each clock port with its count of chains
+# ("clk 7 reg_clk 1"), so that no chain mixes clocks. SCAN_NOT_LAST holds
+# patterns of flops that must not end a chain, such as a synchronizer's
+# first stage.
 
-set block  [ord::get_db_block]
-set chains $::env(SCAN_CHAINS)
+set block       [ord::get_db_block]
+set chains      $::env(SCAN_CHAINS)
+set first_chain [expr {[info exists ::env(SCAN_FIRST)] ? $::env(SCAN_FIRST) : 0}]
+set domains     [expr {[info exists ::env(SCAN_DOMAINS)] ? $::env(SCAN_DOMAINS) : {}}]
+set not_last    [expr {[info exists ::env(SCAN_NOT_LAST)] ? $::env(SCAN_NOT_LAST) : {}}]
 
 # ---- Scan flops and their places -------------------------------------------
 set flops {}
@@ -24,6 +32,51 @@ foreach inst [$block getInsts] {
 }
 if {[llength $flops] < $chains} {
   error "scan: [llength $flops] scan flops for $chains chains"
+}
+
+# ---- Clock domains ---------------------------------------------------------
+# Back from a clock pin through clock gates, buffers and inverters to the
+# port that drives it.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set iterm ""
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+          set iterm $input
+        }
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+if {[llength $domains]} {
+  set groups [dict create]
+  foreach flop $flops {
+    set port [clock_port [[lindex $flop 0] findITerm CLK]]
+    if {![dict exists $domains $port]} {
+      error "scan: [[lindex $flop 0] getName] is clocked from '$port', which SCAN_DOMAINS does not name"
+    }
+    dict lappend groups $port $flop
+  }
+  if {[tcl::mathop::+ {*}[dict values $domains]] != $chains} {
+    error "scan: SCAN_DOMAINS and SCAN_CHAINS disagree on the number of chains"
+  }
+} else {
+  set domains [list all $chains]
+  set groups  [list all $flops]
 }
 
 # ---- Chain order -----------------------------------------------------------
@@ -55,27 +108,45 @@ proc snake {flops band downward} {
   return $path
 }
 
-proc has_port {inst} {
+proc may_end {inst patterns} {
   set net [[$inst findITerm QN] getNet]
-  expr {$net ne "NULL" && [llength [$net getBTerms]]}
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
-set by_x  [lsort -integer -index 1 $flops]
-set total [llength $by_x]
+set strips {}
+set chain  $first_chain
+dict for {domain count} $domains {
+  set by_x  [lsort -integer -index 1 [dict get $groups $domain]]
+  set total [llength $by_x]
+  if {$total < $count} {
+    error "scan: $total scan flops on $domain for $count chains"
+  }
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last  [expr {($part + 1) * $total / $count - 1}]
+    lappend strips $chain $domain [lrange $by_x $first $last]
+    incr chain
+  }
+}
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $total / $chains}]
-  set last  [expr {($chain + 1) * $total / $chains - 1}]
-  set strip [lrange $by_x $first $last]
+foreach {chain domain strip} $strips {
   set half  [expr {[llength $strip] / 2}]
   set path  [concat \
     [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] \
     [snake [lrange $strip $half end] $band 0]]
 
   # The last flop drives scan_out directly, so it must not drive a port
-  # already.
+  # already, nor be one that SCAN_NOT_LAST names.
   set pick [expr {[llength $path] - 1}]
-  while {$pick > 0 && [has_port [lindex $path $pick 0]]} {
+  while {$pick > 0 && ![may_end [lindex $path $pick 0] $not_last]} {
     incr pick -1
   }
   set flop [lindex $path $pick]
@@ -125,5 +196,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $out_term connect $shift_net
 
-  utl::info FLW 902 "scan: chain $chain holds [llength $path] flops"
+  utl::info FLW 902 "scan: chain $chain holds [llength $path] flops ($domain)"
 }
