@@ -152,6 +152,7 @@ module occ_validator_tb;
   bit  mwr_stall;
   bit  mrq_stall;
   bit  mrd_stall;
+  int  mwr_budget = -1;
   int  memory_latency_min = 6;
   int  memory_latency_max = 12;
 
@@ -216,7 +217,7 @@ module occ_validator_tb;
 
     // Ready inputs
     trsp_ready = !trsp_stall && port_random.chance(trsp_ready_percent);
-    mwr_ready  = !mwr_stall  && port_random.chance(mwr_ready_percent);
+    mwr_ready  = !mwr_stall  && mwr_budget != 0 && port_random.chance(mwr_ready_percent);
     mrq_ready  = !mrq_stall  && port_random.chance(mrq_ready_percent);
 
     // Read data
@@ -323,6 +324,8 @@ module occ_validator_tb;
           fail("mwr_ flit with unknown bits");
         memory_lines[mwr_data[LINE_BITS +: ADDR_BITS]] = mwr_data[LINE_BITS-1:0];
         model.memory_write(mwr_data, cycle);
+        if (mwr_budget > 0)
+          mwr_budget--;
         last_progress = cycle;
       end
 
@@ -1048,11 +1051,101 @@ module occ_validator_tb;
              commits, stream_tags.size(), longest);
     expect_true(longest <= 8, $sformatf("single-stripe stream: %0d aborts in a row", longest));
     expect_true(commits >= 8, $sformatf("single-stripe stream: only %0d commits", commits));
+
+    // Header-only batches whose stale read-set entry is the second of two
+    // in one bank, each alone in the pipeline
+    for (int bank = 0; bank < 8; bank++) begin
+      address_t reads [$];
+      logic [31:0] versions [$];
+      reads = '{line_in_stripe(6000 + bank, 0), line_in_stripe(6008 + bank, 0)};
+      versions = '{model.current_version(stripe_index(reads[0])), model.current_version(stripe_index(reads[1])) + 1};
+      first_tag = stimulus.new_tag();
+      push(stimulus.write_header(first_tag, reads, versions, 0), 20);
+      wait_quiet();
+      expect_true(outcome(first_tag) == REASON_VERSION,
+                  $sformatf("stale second entry in bank %0d: reason %0d, expected version mismatch", bank, outcome(first_tag)));
+    end
+
+    // Stale entry alone in one bank and three current ones in the next, so
+    // that the stale bank votes first; eight batches give every batch number
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [15:0] tags [8];
+      for (int n = 0; n < 8; n++) begin
+        address_t reads [$];
+        logic [31:0] versions [$];
+        reads.push_back(line_in_stripe(6000 + 8 * (2 + 4 * n) + bank, 0));
+        for (int i = 0; i < 3; i++)
+          reads.push_back(line_in_stripe(6000 + 8 * (3 + 4 * n + i) + (bank + 1) % 8, 0));
+        foreach (reads[i])
+          versions.push_back(model.current_version(stripe_index(reads[i])));
+        versions[0] += 32'd1;
+        tags[n] = stimulus.new_tag();
+        push(stimulus.write_header(tags[n], reads, versions, 0));
+      end
+      wait_quiet();
+      foreach (tags[n])
+        expect_true(outcome(tags[n]) == REASON_VERSION,
+                    $sformatf("early stale vote of bank %0d, batch %0d: reason %0d, expected version mismatch",
+                              bank, n, outcome(tags[n])));
+    end
   endtask
 
   // ==========================================================================
   // Test: reads
   // ==========================================================================
+
+  // Stripe p of the probe in bank b. The fillers take the low lock entries,
+  // so that each probe's stripe is locked near the top of the table. mwr_
+  // stops after the probe's seventh line; the read of its eighth line must
+  // wait for that line, and lines 0 to 6 of the read go ahead of it.
+  function automatic address_t probe_line(int bank, int stripe, int k);
+    return line_in_stripe(6600 + 8 * stripe + bank, k);
+  endfunction
+
+  task automatic drain_probe(int bank);
+    logic [15:0] tag;
+    address_t lines [$];
+    int waited;
+
+    mwr_budget = 0;
+    for (int n = 0; n < 4; n++) begin
+      lines.delete();
+      for (int i = 0; i < (n < 3 ? 8 : 1); i++)
+        lines.push_back(probe_line(bank, 8 * n + i, 1));
+      send_write(none, lines, 0, tag);
+    end
+    for (int p = 0; p < 4; p++) begin
+      lines.delete();
+      for (int k = 0; k < 8; k++)
+        lines.push_back(probe_line(bank, 32 + p, k));
+      send_write(none, lines, 0, tag);
+    end
+    wait_sent();
+    wait_cycles(40);
+
+    // Fillers, then lines 0 to 6 of each probe in turn
+    mwr_budget = 25 + 7;
+    for (int p = 0; p < 4; p++) begin
+      waited = 0;
+      while (mwr_budget != 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      expect_true(mwr_budget == 0, $sformatf("drain probe bank %0d: lines of probe %0d not drained", bank, p));
+      wait_cycles(15);
+      lines.delete();
+      for (int i = 0; i < 7; i++)
+        lines.push_back(probe_line((bank + 1 + i) % 8, 36, 2));
+      lines.push_back(probe_line(bank, 32 + p, 7));
+      send_read(lines, 0, tag);
+      wait_sent();
+      wait_cycles(p == 3 ? 160 : 40);
+      mwr_budget = (p == 3) ? -1 : 8;
+    end
+    wait_quiet();
+    expect_true(model.read_by_tag[int'(tag)].stamp_version[7] == model.current_version(stripe_index(probe_line(bank, 35, 7))),
+                $sformatf("drain probe bank %0d: stamp of the waiting line is not the new version", bank));
+  endtask
 
   task automatic test_reads();
     logic [15:0] tag, read_tag;
@@ -1134,6 +1227,12 @@ module occ_validator_tb;
     mrq_ready_percent = 100;
     mrd_gap_percent = 0;
     trsp_ready_percent = 100;
+    memory_latency_min = 6;
+    memory_latency_max = 12;
+
+    // Read between the acceptances of one stripe's lines, in every bank
+    for (int bank = 0; bank < 8; bank++)
+      drain_probe(bank);
   endtask
 
   // ==========================================================================
@@ -1385,6 +1484,23 @@ module occ_validator_tb;
     wait_cycles(300);
     mwr_stall = 1'b0;
     wait_quiet();
+
+    // Lock table of each bank filled to its depth with mwr_ held, twice.
+    // The one-line batches behind the fill wait for lock entries.
+    for (int pass = 0; pass < 2; pass++)
+      for (int bank = 0; bank < 8; bank++) begin
+        mwr_stall = 1'b1;
+        for (int k = 0; k < 6; k++) begin
+          address_t writes [$];
+          for (int i = 0; i < (k < 4 ? 8 : 1); i++)
+            writes.push_back(line_in_stripe(8 * (100 + 8 * k + i) + bank, 4 + pass));
+          send_write(none, writes, 0, tag);
+        end
+        wait_cycles(100);
+        $display("backpressure lock fill pass %0d bank %0d: %0d request flits waiting", pass, bank, tx_flits.size());
+        mwr_stall = 1'b0;
+        wait_quiet();
+      end
 
     // Write throughput with reads stuck behind mrq_
     mrq_stall = 1'b1;
@@ -1780,6 +1896,10 @@ module occ_validator_tb;
   task automatic test_registers();
     logic [31:0] value;
     logic [15:0] tag;
+    realtime     ack_delay [2];
+    longint      clear_length [2];
+    realtime     released;
+    int          target;
     // Each address with one high bit dropped names ID or SCRATCH, so a lost
     // address bit reads or writes a mapped register.
     logic [7:0] unmapped [9] = '{8'h09, 8'h0a, 8'h10, 8'h28, 8'h48, 8'h88, 8'h7f, 8'h80, 8'hff};
@@ -1853,6 +1973,35 @@ module occ_validator_tb;
     wait_quiet();
     for (int address = 0; address <= 8; address++)
       register_read(8'(address), value);
+
+    // test_mode bypasses both reset synchronizers, so each domain leaves
+    // its reset at least one edge of its own clock sooner
+    foreach (ack_delay[mode]) begin
+      test_mode = mode[0];
+      wait_registers();
+      @(negedge reg_clk);
+      reg_reset_assert();
+      repeat (3) @(negedge reg_clk);
+      queue_register(1'b0, 8'h00, 32'h0);
+      target = register_pushed;
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      released = $realtime;
+      while (register_done < target)
+        @(posedge reg_clk);
+      ack_delay[mode] = ack_rose_at - released;
+      clk_reset(16);
+      while (in_clear)
+        @(negedge clk);
+      clear_length[mode] = clear_cycles;
+      wait_quiet();
+    end
+    test_mode = 1'b0;
+    $display("registers: first reg_ack %.1f ns after reg_rst_n, clear %0d cycles; with test_mode %.1f ns, %0d cycles",
+             ack_delay[0] / 1ns, clear_length[0], ack_delay[1] / 1ns, clear_length[1]);
+    expect_true(ack_delay[1] < ack_delay[0],
+                "first access after reg_rst_n no sooner with test_mode high");
+    expect_true(clear_length[1] < clear_length[0], "version table clear after rst_n no sooner with test_mode high");
 
     // STATUS during the version table clear
     clk_reset(16);
