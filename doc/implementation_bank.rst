@@ -30,7 +30,7 @@ run rebuilds from the committed RTL with the make targets of the flow
    P1     floorplan, scan, placement of S1             commit ``454d1f4``
    G1-G4  clock tree, repair and global route of S1    commit ``bef195e``
    R1     G4 routed, filled, streamed; views           commit ``bef195e``
-   R2     R1 with a clock buffer for each memory       commit ``bef195e``
+   R2     R1 with a clock buffer for each memory       commit ``9f40d07``
    F1, F2 whole sign-off runs of R1 and R2             commit ``bef195e``
    ====== ============================================ ========================
 

@@ -8,7 +8,10 @@ OCC commit validator: implementation runs
 
 Each run that decided something has a record in this folder. The table
 below lists every run with the stage it reached and its main figures.
-Slack is at the slow corner in the ``func`` mode, in ps. Cells are the
+The commit is the tree that the run built from. Runs G1 to F1 ran on the
+RTL of ``bef195e`` with intermediate layout scripts, which their records
+describe; R2 and F2 match commit ``9f40d07``. Slack is at the slow corner
+in the ``func`` mode, in ps, and hold is at the worst corner. Cells are the
 level's own standard cells, and area is the cell area without macros.
 Overflow and DRC count are left blank for runs that stopped before global
 or detailed routing.
@@ -26,8 +29,8 @@ or detailed routing.
    G4    bef195e  occ_bank       global rt  +24.7  0      +11.0  0                       5,445
    R1    bef195e  occ_bank       GDS        +32.2  0      +4.1   0         0     31,503   5,445.2
    F1    bef195e  occ_bank       sign-off   +51.5  0      +5.0   0         0     31,503   5,445.2
-   R2    bef195e  occ_bank       GDS        +48.3  0      +9.5   0         0     31,028   5,417.3
-   F2    bef195e  occ_bank       sign-off   +51.1  0      +8.3   0         0     31,028   5,417.3
+   R2    9f40d07  occ_bank       GDS        +48.3  0      +9.5   0         0     31,028   5,417.3
+   F2    9f40d07  occ_bank       sign-off   +51.1  0      +8.3   0         0     31,028   5,417.3
    T1    07c325a  occ_validator  synthesis  -7                                    57,142   9,537.6 (with estimates)
    T2    0b74573  occ_validator  synthesis  +3                                    41,664
    ===== ======== ============== ========== ====== ====== ====== ========= ===== ======== ===========================
