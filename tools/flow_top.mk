@@ -1,5 +1,5 @@
 # ============================================================================
-# flow_top.mk : top level floorplan, placement and early checks
+# flow_top.mk : top level synthesis, floorplan, placement and early checks
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
