@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. implementation_top.rst : top level floorplan, pins, power and clock
+.. implementation_top.rst : top level synthesis, floorplan, pins, clock and scan
 .. ===========================================================================
 
 ===================================================
@@ -11,24 +11,26 @@ OCC commit validator: top level implementation
 
 The top level ``occ_validator`` is a 2:1 rectangle. Its eight ``occ_bank``
 partitions stand in two rows of four in the south part of the die, and the
-top's own logic is placed in a strip along the north edge. A margin on the
-west edge holds the register port, the resets, the clock entry and the scan
-ports. Every size below is derived from the bank outline by the floorplan
-scripts, so a new bank outline moves the die with it. The main figures for
-the bank outline of 138.024 x 115.56 um are listed below.
+top's own logic, the register port included, is placed in a strip along the
+north edge. The clock, reset, scan and register ports enter on the west edge
+of the strip. A margin on the west side of the bank array holds no cells and
+takes the slack of the 2:1 shape. Every size below is derived from the bank
+outline and the measured routing demand by the floorplan scripts, so a new
+bank outline moves the die with it. The main figures for the bank outline of
+138.024 x 115.56 um are listed below.
 
 .. table:: Main figures
 
    ============================== ==================== =======================
    Figure                         Value                Set by
    ============================== ==================== =======================
-   Die                            636.12 x 318.06 um   strip height, 2:1 shape
-   Strip height                   72.90 um             routing demand (2.2)
-   West margin                    51.84 um             die width (2.3)
+   Die                            711.18 x 355.59 um   strip height, 2:1 shape
+   Strip height                   110.43 um            routing demand (2.2)
+   West margin                    126.144 um           die width (2.3)
    Channel between columns        10.584 um            12 um at most
    Channel between rows           11.88 um             12 um at most
    South margin                   2.16 um              tie cells (2.4)
-   East margin                    0.432 um             grid snapping
+   East margin                    1.188 um             grid snapping
    ============================== ==================== =======================
 
 2. Floorplan
@@ -51,10 +53,10 @@ origins are listed below.
    ======== ======= ========= =========
    Column   x       North (y) South (y)
    ======== ======= ========= =========
-   0        51.840  129.60    2.16
-   1        200.448 129.60    2.16
-   2        349.056 129.60    2.16
-   3        497.664 129.60    2.16
+   0        126.144 129.60    2.16
+   1        274.752 129.60    2.16
+   2        423.360 129.60    2.16
+   3        571.968 129.60    2.16
    ======== ======= ========= =========
 
 The column pitch is 148.608 um and the row pitch 127.44 um, the largest
@@ -64,10 +66,12 @@ multiples of the grids that keep each channel at 12 um or less.
 ----------------
 
 The strip must carry the spine, the read data and the drain side by side.
-About 2,100 wires cross it east to west at its busiest cut, between the
-``trsp_`` and ``mrd_`` pins. The top routes east to west on M2, M4 and M6.
-M2 gives half of its tracks to cell pins and rails, and M4 and M6 lose a
-quarter to vias and blockages. The usable tracks are listed below.
+The busiest cut lies near the middle of the strip, where the drain data of
+the two west columns runs east to the ``mwr_`` pins past the spine from the
+ingress and the response logic. In run T5 (section 9) 3,182 nets crossed
+it. The top routes east to west on M2, M4 and M6. M2 gives half of its
+tracks to cell pins and rails, and M4 and M6 lose a quarter to vias and
+blockages. The usable tracks are listed below.
 
 .. table:: Usable horizontal tracks
 
@@ -80,30 +84,52 @@ quarter to vias and blockages. The usable tracks are listed below.
    Total                                41.23
    ======= ========= ============ ===== ==============
 
-At a use of 70%, 2,100 wires need 2,100 / (0.70 x 41.23) = 72.76 um of
-strip. Rounded up to whole rows above the bank array, the strip is 72.90 um
-tall and offers 3,006 usable tracks.
+At a use of 70%, 3,182 wires need 3,182 / (0.70 x 41.23) = 110.25 um of
+strip. Rounded up to whole rows above the bank array, the strip is 110.43 um
+tall and offers 4,553 usable tracks.
+
+The first plan reckoned 2,100 wires and gave a strip of 72.90 um. Its
+placements measured 2,675 to 3,182 nets at the busiest cut, 89% to 106% of
+the usable tracks, and global route overflowed by 3,763 to 36,741 tracks
+(runs T4 and T5). The change is listed below.
+
+.. table:: Strip before and after
+
+   ============================== ================== ==================
+   Figure                         Run T5             Run T7
+   ============================== ================== ==================
+   Wires planned                  2,100              3,182
+   Strip height                   72.90 um           110.43 um
+   Die                            636.12 x 318.06 um 711.18 x 355.59 um
+   West margin                    51.84 um           126.144 um
+   Nets across the busiest cut    3,182 (106%)       2,819 (62%)
+   Global route overflow          36,741 tracks      293 tracks
+   ============================== ================== ==================
 
 2.3 Die
 -------
 
 The bank array spans 583.848 x 245.16 um from the die's south edge,
 including the south margin. The strip sets the height at
-245.16 + 72.76 um, rounded up to 318.06 um, and the die is twice as wide,
-636.12 um. A west margin of at least 40 um alone would need a height of
+245.16 + 110.25 um, rounded up to 355.59 um, and the die is twice as wide,
+711.18 um. A west margin of at least 40 um alone would need a height of
 only 312.66 um, so the strip binds, and the west margin takes the slack
-(51.84 um). The bank array stands against the east edge, 0.432 um from it.
+(126.144 um). The bank array stands against the east edge, 1.188 um from
+it.
 
 2.4 Rows, channels and margins
 ------------------------------
 
-Cells are placed only in the strip, the west margin and the south margin.
-The rows across the bank array are cut back to the west margin before the
-tap cells go in, so the channels hold wires alone. The south banks' ports
-are reached on M7 over the north banks and dropped into the channel between
-the rows, next to the drain wires that cross it from each south bank to the
-bank above. Buffers on those wires would otherwise be legalized into the
-channels beside the north banks, whose vertical tracks they then fill.
+Cells are placed only in the strip and the south margin. No row crosses
+the height of the bank array, west margin included, so the channels hold
+wires alone. The south banks' ports are reached on M7 over the north banks
+and dropped into the channel between the rows, next to the drain wires that
+cross it from each south bank to the bank above. Buffers on those wires
+would otherwise be legalized into the channels beside the north banks,
+whose vertical tracks they then fill. Rows in the west margin drew the
+drivers of bank 1 in the same way: about 4,400 cells stood there in run T4,
+and their wires entered the channel between the rows at its west end, which
+overflowed by 1,426 tracks.
 
 The drain inputs of the south banks face the die's south edge and are tied
 off by the top. Eight rows (2.16 um) under the south row hold these tie
@@ -127,11 +153,11 @@ listed below.
    ========== ====== ===================
    Group      Pins   x span (um)
    ========== ====== ===================
-   ``treq_``  578    2.60 to 156.56
-   ``trsp_``  578    156.78 to 310.74
-   ``mrd_``   578    310.96 to 464.91
-   ``mwr_``   578    465.13 to 619.02
-   ``mrq_``   54     619.31 to 633.23
+   ``treq_``  578    2.70 to 174.03
+   ``trsp_``  578    174.35 to 346.26
+   ``mrd_``   578    346.52 to 518.99
+   ``mwr_``   578    519.28 to 691.47
+   ``mrq_``   54     691.79 to 707.92
    ========== ====== ===================
 
 3.2 West edge
@@ -145,21 +171,21 @@ are listed below from north to south.
    ================================================ ===================
    Pins                                             y span (um)
    ================================================ ===================
-   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``   280.2 to 281.4
-   ``scan_in``, ``scan_out``                        248.1 to 279.9
-   register port with ``reg_clk`` and ``reg_rst_n`` 103.4 to 141.6
+   register port with ``reg_clk`` and ``reg_rst_n`` 316.1 to 354.4
+   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``   299.0 to 300.2
+   ``scan_in``, ``scan_out``                        266.9 to 298.6
    ================================================ ===================
 
 ``clk`` enters at the middle of the strip, where its trunk starts. The
-register port pins are centred on the bank array, and ``reg_clk`` and
-``reg_rst_n`` sit in the middle of that group, so that the register port
-logic and its clock stay in the west margin.
+register port pins take the strip's edge above it, with ``reg_clk`` and
+``reg_rst_n`` in the middle of their group, so that the register port logic
+and its clock stay in the north-west corner of the strip.
 
 4. Power grid
 =============
 
 The top's mesh runs on M8 and M9 over the whole die. It reaches the cell
-rows of the strip and the margins through M5 straps, and the banks' M6
+rows of the strip and the south margin through M5 straps, and the banks' M6
 straps through M7 straps over each bank. The top routes signals up to M7
 only, and M4 and M6 carry no supply straps, so that the strip keeps its
 horizontal tracks. The straps are listed below.
@@ -190,11 +216,12 @@ supply.
 BUFx12f buffers runs 4 um above the north banks. It splits at the middle of
 the bank array and again between each pair of columns, so that every column
 tap lies 222.9 um of trunk from the split. A repeater halves each branch
-between the split and a pair, and three repeaters share the 340 um run from
+between the split and a pair, and three repeaters share the 414 um run from
 the clock pin to the split, so that no trunk buffer drives more than about
-90 um of wire. Each column tap drives the clock pins of its two banks, at the
-middle of their north edges, and the tree of the strip's registers and clock
-gates above that column. The west margin's ``clk`` registers join column 0.
+104 um of wire. Each column tap drives the clock pins of its two banks, at
+the middle of their north edges, and the tree of the strip's registers and
+clock gates above that column. The ``clk`` registers west of the bank array
+join column 0.
 The tree is built only below the taps, behind the clock gates and on
 ``reg_clk``, and its registers are balanced against the insertion delay
 that the banks' timing views give. The trunk's places are listed below.
@@ -204,24 +231,24 @@ that the banks' timing views give. The trunk's places are listed below.
    ======================== ======= ======
    Buffer                   x       y
    ======================== ======= ======
-   root, at the clock pin   4.000   281.44
-   entry repeaters          88.941  249.16
-                            173.882 249.16
-                            258.823 249.16
-   split                    343.764 249.16
-   west and east repeaters  269.460 249.16
-                            418.068 249.16
-   west and east pairs      195.156 249.16
+   root, at the clock pin   4.000   300.16
+   entry repeaters          107.517 249.16
+                            211.034 249.16
+                            314.551 249.16
+   split                    418.068 249.16
+   west and east repeaters  343.764 249.16
                             492.372 249.16
-   column taps 0 to 3       120.852 249.16
-                            269.460 249.16
-                            418.068 249.16
+   west and east pairs      269.460 249.16
                             566.676 249.16
+   column taps 0 to 3       195.156 249.16
+                            343.764 249.16
+                            492.372 249.16
+                            640.980 249.16
    ======================== ======= ======
 
 The places are the targets before legalization, which moves a buffer by at
-most one row. ``reg_clk`` has a tree of its own in the west margin, next to
-the register port.
+most one row. ``reg_clk`` has a tree of its own in the north-west corner of
+the strip, next to the register port.
 
 6. Timing constraints
 =====================
@@ -241,7 +268,8 @@ block are listed below.
    ``treq_``, ``trsp_``                    clk      400         0
    ``mrd_``, ``mwr_``, ``mrq_``            clk      500         0
    register port                           reg_clk  2,000       0
-   ``scan_in``, ``scan_out``               clk      100         0
+   ``scan_in``, ``scan_out`` 0 to 38       clk      100         0
+   ``scan_in[39]``, ``scan_out[39]``       reg_clk  500         0
    ======================================= ======== =========== ===========
 
 The two clocks are asynchronous. Paths between them are bounded to one
@@ -251,8 +279,9 @@ synchronizers while the address and data are held. Each reset input is
 bounded to one period of its own clock, from the port to the asynchronous
 pins of its synchronizer, with no hold check.
 
-Scan data moves only in shift, so the paths of ``scan_in`` and ``scan_out``
-get ten ``clk`` cycles for setup in the functional mode. ``scan_en`` and
+Scan data moves only in shift, so the paths of the ``clk`` chains' ports
+get ten ``clk`` cycles for setup in the functional mode. Chain 39 holds the
+``reg_clk`` flops and is timed against ``reg_clk`` in one period. ``scan_en`` and
 ``test_mode`` are static and have no port delay. The layout flow leaves both
 free, so that the shift paths are timed and repaired for hold, and sign-off
 holds them at 0 in the functional mode. The shift mode runs both clocks at
@@ -263,29 +292,91 @@ Before the tree is built, the timer takes the banks' internal insertion
 delay out of their arcs, so placed timing with ideal clocks already sees
 the banks' registers aligned with the top's.
 
-7. Results
+7. Synthesis
+============
+
+The top is synthesized from the sources of ``design.json`` without the
+bank's own. ``occ_bank`` stays a black box, timed by the slow timing view
+that the bank's flow writes. The flow target is ``synth-occ_validator``
+(``tools/README.rst``), and the netlist goes to
+``build/synth/occ_validator/occ_validator.v`` with the count by module in
+``cells_by_module.txt``. Run T3 gave 41,610 cells with the eight banks, of
+which 19,675 are flip-flops, and 8,338 um2 of cell area without the banks.
+The layout estimate misses 1.0 ns by 18 ps on the ``mwr_valid`` output,
+which placement repairs. The count by unit is listed below.
+
+.. table:: Cells by unit (run T3)
+
+   ========================== ========
+   Unit                       Cells
+   ========================== ========
+   response                   15,793
+   drain                      7,943
+   ingress                    6,817
+   sequencer                  5,890
+   spine                      2,697
+   register port, counters    1,488
+   top level                  720
+   resets, clock gates        14
+   ========================== ========
+
+The sign-off size bar is 48,000 logic cells, 1.5 times the specification's
+32,000.
+
+8. Scan
+=======
+
+Every flip-flop of the top becomes a scan flip-flop after the floorplan,
+except the four of the two reset synchronizers, which have an asynchronous
+reset that no scan flip-flop of the kit has. After global placement the top's
+flops are stitched by place into eight chains on ``scan_in[39:32]`` and
+``scan_out[39:32]``. Each clock keeps chains of its own, and no chain ends on
+the first stage of a synchronizer, since ``scan_out`` would then load it.
+The banks' chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` are wired in
+the RTL. ``scan_en`` reaches the 19,671 scan flops, the 159 clock gates and
+the banks through a tree of 1,184 buffers in up to 24 levels, which the
+placement's repair builds. The chains of run T7 are listed below.
+
+.. table:: Top scan chains
+
+   ========== ========== =========== =================
+   Chains     Clock      Flops each  Ports
+   ========== ========== =========== =================
+   32 to 38   clk        2,798-2,799 west edge, strip
+   39         reg_clk    79          west edge, strip
+   ========== ========== =========== =================
+
+9. Results
 ==========
 
-The placement run below used the bank's abstract and slow timing view as
-written by the bank's flow, and a netlist of the current RTL synthesized
-directly, with the bank as a black box, in place of the synthesis script's
-netlist, which does not exist yet. Timing is at the slow corner with ideal
-clocks, after setup repair. The figures are listed below.
+The runs below used the netlist of run T3 and the bank's abstract and slow
+timing view as written by the bank's flow. Timing is at the slow corner with
+ideal clocks, after setup repair. Cells are counted without taps and end
+caps, and area without the banks and taps. Run T4 placed the first
+floorplan. Run T5 took the rows out of the west margin (section 2.4), and
+its strip then ran short across its whole middle. Run T6 gave the strip its
+measured demand (section 2.2), and run T7 added the cell bars to the
+floorplan step. The figures are listed below.
 
-.. table:: Placement run ``place-1``
+.. table:: Placement runs
 
-   ========================================== ===========================
-   Figure                                     Value
-   ========================================== ===========================
-   Cells, without taps and end caps           73,407
-   of which repair buffers                    29,363
-   SLVT share                                 3.6%
-   Setup WNS / TNS                            +11.6 ps / 0 ps
-   Nets across the busiest strip cut          2,592 at x = 338 um (86%)
-   Global route overflow                      about 2,050 tracks
-   Die area above 100% of routing capacity    0.1%
-   ========================================== ===========================
+   ================================ ========== ========== ========== ==========
+   Figure                           T4         T5         T6         T7
+   ================================ ========== ========== ========== ==========
+   Strip height (um)                72.90      72.90      110.43     110.43
+   Cells                            75,450     76,206     74,857     74,450
+   of which repair buffers          31,690     32,444     31,137     30,670
+   Area (um2)                       12,760     13,142     13,028     13,045
+   SLVT share                       5.3%       3.1%       2.9%       4.0%
+   Setup WNS (ps)                   -2.2       +44.9      +37.6      +49.4
+   Setup TNS (ps)                   -2.2       0          0          0
+   Hold WNS, ideal clocks (ps)      +20.0      +7.3       +22.4      +22.5
+   Nets across the busiest cut      2,675      3,182      2,856      2,819
+   Global route overflow (tracks)   3,763      36,741     32         293
+   ================================ ========== ========== ========== ==========
 
-The overflow lies mostly at the west mouth of the channel between the rows,
-beside bank 1 (1,700 tracks), and over the banks' edges (215 tracks). The
-strip itself is short by 85 tracks. Hold is repaired only after the tree.
+In run T4 the overflow lay at the west end of the channel between the rows,
+beside bank 1 (1,426 tracks), and in the strip (2,226 tracks). In run T7,
+251 of its 293 tracks lie in the lowest 30 um of the strip, above the banks'
+pins, in tiles of at most 38 tracks. Hold is repaired only after the clock
+tree.

@@ -58,13 +58,13 @@ output.
 
 .. table:: Port budgets
 
-   ========================== ================== =================================
-   Ports                      Outside share      Reason
-   ========================== ================== =================================
-   ``treq_``, ``trsp_``       40% of the period  transport engine beside the block
-   ``mrd_``, ``mwr_``, ``mrq_`` 50% of the period  memory controller farther away
-   register port              2.0 ns of 5 ns     four-phase, sampled by ``reg_clk``
-   ========================== ================== =================================
+   ============================== ================== =================================
+   Ports                          Outside share      Reason
+   ============================== ================== =================================
+   ``treq_``, ``trsp_``           40% of the period  transport engine beside the block
+   ``mrd_``, ``mwr_``, ``mrq_``   50% of the period  memory controller farther away
+   register port                  2.0 ns of 5 ns     four-phase, sampled by ``reg_clk``
+   ============================== ================== =================================
 
 The wide ports lie on the north edge from west to east in the order
 ``treq_``, ``trsp_``, ``mrd_``, ``mwr_``, ``mrq_``, each bus in ascending
