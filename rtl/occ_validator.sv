@@ -70,6 +70,17 @@ module occ_validator
   logic                bank_reset_root;
   logic [COLUMNS-1:0]  bank_reset;
 
+  // The register port's reg_clk side likewise resets from a register
+  // behind its synchronizer, not from the synchronizer itself.
+  logic  reg_unit_rst_n;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_clk_rst_n)
+      reg_unit_rst_n <= 1'b0;
+    else
+      reg_unit_rst_n <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
       unit_rst_n      <= 1'b0;
@@ -402,7 +413,7 @@ module occ_validator
     .clk             (clk),
     .rst_n           (unit_rst_n),
     .reg_clk         (reg_clk),
-    .reg_rst_n       (reg_clk_rst_n),
+    .reg_rst_n       (reg_unit_rst_n),
     .reg_req         (reg_req),
     .reg_ack         (register_ack),
     .reg_write       (reg_write),
