@@ -18,9 +18,12 @@ PYTHON  ?= python3
 
 .PHONY: all test ci model bench early check-floorplan signoff clean
 
+# The bank's views come out of one step together with its abstract.
+$(BANK_LIB_SLOW): $(BANK_LEF) ;
+
 # Every result that the checkout can rebuild, through the last stage that
-# the flow reaches today.
-all: place-occ_bank eqcheck-occ_bank views-occ_bank top-report top-picture
+# the flow reaches today: the bank to GDS and its views, the top placed.
+all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture
 
 # The test command of the README and of CI.
 test: ci
@@ -29,20 +32,21 @@ test: ci
 model:
 	$(MAKE) -C model
 
-# ---- Bench on the RTL --------------------------------------------------------
+# ---- Bench, coverage and mutants on the RTL ----------------------------------
+# Both levels run the same bench; the top's mutants are drawn over every
+# module, the bank's included.
 bench:
-	$(SIGNOFF) run signoff/occ_validator.toml --only lock,design,bench --out build/ci/bench_top
+	$(SIGNOFF) run signoff/occ_validator.toml --only lock,design,bench,mutants --out build/ci/bench_top
 	$(SIGNOFF) run signoff/occ_bank.toml --only lock,design,bench --out build/ci/bench_bank
 
 # ---- Constraints and taps before routing -------------------------------------
-early: place-occ_bank top-report
+early: place-occ_bank synth-occ_validator
 	$(SIGNOFF) run signoff/occ_bank.toml --early build/occ_bank/placed.def --out build/ci/early_bank
-	$(SIGNOFF) run signoff/occ_validator.toml --early $(TOP_PLACED) --out build/ci/early_top
+	$(SIGNOFF) run signoff/occ_validator.toml --early $(TOP_NETLIST) --out build/ci/early_top
 
-# ---- Floorplan and scan targets ----------------------------------------------
-check-floorplan: place-occ_bank top-report
+# ---- Floorplan and scan targets of the placed bank ---------------------------
+check-floorplan: place-occ_bank
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
-	$(PYTHON) checks/floorplan_check.py --level occ_validator --def $(TOP_PLACED)
 
 # ---- Continuous integration --------------------------------------------------
 ci: bench place-occ_bank eqcheck-occ_bank early check-floorplan
@@ -50,6 +54,8 @@ ci: bench place-occ_bank eqcheck-occ_bank early check-floorplan
 # ---- Sign-off of every level ---------------------------------------------------
 signoff: all
 	$(SIGNOFF) run signoff/occ_bank.toml
+	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
+	$(PYTHON) checks/floorplan_check.py --level occ_validator --def $(TOP_PLACED) --bank-lef $(BANK_LEF)
 	$(SIGNOFF) run signoff/occ_validator.toml
 
 clean:
