@@ -252,6 +252,27 @@ for the last flit of a write batch), one lock entry per write operation,
 and one staging slot per written line; and, for a header, a write batch
 number or a read slot.
 
+4.6 Rules settled by the protocol models
+----------------------------------------
+
+The protocol models of the messages and of the bank pipeline (model
+datasheet, section on each model) needed the rules below, which the design
+follows.
+
+* A batch's own lock is a *held* entry with its batch number. A draining
+  entry left by an earlier batch with the same number is not its own lock.
+* A bank applies each decision when it arrives. A commit's increments queue
+  in batch order behind it, and a batch's lines are queued for drain in the
+  cycle of its last increment.
+* A batch number is freed only after every bank has applied the batch's
+  decision, which the status flit's place after the decision ensures.
+* A lookup does not see a free made by the decision or acceptance taken in
+  the same cycle.
+* The drain ticket counts a batch's lines from its commit decision. Counted
+  when the lines are queued, it lets a stamp be newer than its data: a read
+  that looks a stripe up after its increment but before its lines are
+  queued gets a ticket that is already reached.
+
 5. Clocks and resets
 ====================
 
