@@ -1094,57 +1094,58 @@ module occ_validator_tb;
   // Test: reads
   // ==========================================================================
 
-  // Stripe p of the probe in bank b. The fillers take the low lock entries,
-  // so that each probe's stripe is locked near the top of the table. mwr_
-  // stops after the probe's seventh line; the read of its eighth line must
-  // wait for that line, and lines 0 to 6 of the read go ahead of it.
+  // Lines of one stripe drained across a read. Fillers hold the low lock
+  // entries of the bank, so that the probe's stripe is locked higher up.
+  // mwr_ stops after the probe's seventh line, and the read of its eighth
+  // line must wait for that line while lines 0 to 6 of the read go ahead.
   function automatic address_t probe_line(int bank, int stripe, int k);
     return line_in_stripe(6600 + 8 * stripe + bank, k);
   endfunction
 
-  task automatic drain_probe(int bank);
-    logic [15:0] tag;
+  task automatic drain_probe(int bank, int fillers, int hold);
+    logic [15:0] tag, probe_tag, read_tag;
     address_t lines [$];
+    occ_read_batch read;
     int waited;
 
     mwr_budget = 0;
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < fillers; n += 8) begin
       lines.delete();
-      for (int i = 0; i < (n < 3 ? 8 : 1); i++)
-        lines.push_back(probe_line(bank, 8 * n + i, 1));
+      for (int i = n; i < n + 8 && i < fillers; i++)
+        lines.push_back(probe_line(bank, i, 1));
       send_write(none, lines, 0, tag);
     end
-    for (int p = 0; p < 4; p++) begin
-      lines.delete();
-      for (int k = 0; k < 8; k++)
-        lines.push_back(probe_line(bank, 32 + p, k));
-      send_write(none, lines, 0, tag);
-    end
+    lines.delete();
+    for (int k = 0; k < 8; k++)
+      lines.push_back(probe_line(bank, 32, k));
+    send_write(none, lines, 0, probe_tag);
     wait_sent();
     wait_cycles(40);
 
-    // Fillers, then lines 0 to 6 of each probe in turn
-    mwr_budget = 25 + 7;
-    for (int p = 0; p < 4; p++) begin
-      waited = 0;
-      while (mwr_budget != 0 && waited < 2000) begin
-        @(negedge clk);
-        waited++;
-      end
-      expect_true(mwr_budget == 0, $sformatf("drain probe bank %0d: lines of probe %0d not drained", bank, p));
-      wait_cycles(15);
-      lines.delete();
-      for (int i = 0; i < 7; i++)
-        lines.push_back(probe_line((bank + 1 + i) % 8, 36, 2));
-      lines.push_back(probe_line(bank, 32 + p, 7));
-      send_read(lines, 0, tag);
-      wait_sent();
-      wait_cycles(p == 3 ? 160 : 40);
-      mwr_budget = (p == 3) ? -1 : 8;
+    mwr_budget = fillers + 7;
+    waited = 0;
+    while (mwr_budget != 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
     end
+    expect_true(mwr_budget == 0, $sformatf("drain probe bank %0d: fillers and probe lines not drained", bank));
+    wait_cycles(15);
+    lines.delete();
+    for (int i = 0; i < 7; i++)
+      lines.push_back(probe_line((bank + 1 + i) % 8, 36, 2));
+    lines.push_back(probe_line(bank, 32, 7));
+    send_read(lines, 0, read_tag);
+    wait_sent();
+    wait_cycles(hold);
+    mwr_budget = -1;
     wait_quiet();
-    expect_true(model.read_by_tag[int'(tag)].stamp_version[7] == model.current_version(stripe_index(probe_line(bank, 35, 7))),
-                $sformatf("drain probe bank %0d: stamp of the waiting line is not the new version", bank));
+
+    read = model.read_by_tag[int'(read_tag)];
+    $display("drain probe bank %0d, %0d fillers: line 7 on mwr_ in cycle %0d, its read request in cycle %0d, stamp %0d held %b",
+             bank, fillers, model.by_tag[int'(probe_tag)].lines[7].write_cycle, read.request_cycle[7],
+             read.stamp_version[7], read.held[7]);
+    expect_true(!read.held[7] && read.stamp_version[7] == model.current_version(stripe_index(probe_line(bank, 32, 7))),
+                $sformatf("drain probe bank %0d, %0d fillers: stamp of the draining line is not its new version", bank, fillers));
   endtask
 
   task automatic test_reads();
@@ -1230,9 +1231,12 @@ module occ_validator_tb;
     memory_latency_min = 6;
     memory_latency_max = 12;
 
-    // Read between the acceptances of one stripe's lines, in every bank
-    for (int bank = 0; bank < 8; bank++)
-      drain_probe(bank);
+    // Read between the acceptances of one stripe's lines, across the upper
+    // half of one bank's lock table and once in every other bank
+    for (int fillers = 16; fillers < 32; fillers++)
+      drain_probe(0, fillers, fillers == 31 ? 160 : 40);
+    for (int bank = 1; bank < 8; bank++)
+      drain_probe(bank, 25, 40);
   endtask
 
   // ==========================================================================
@@ -1485,6 +1489,15 @@ module occ_validator_tb;
     mwr_stall = 1'b0;
     wait_quiet();
 
+    // Stamps of the written stripes
+    for (int k = 0; k < 8; k++) begin
+      address_t lines [$];
+      for (int i = 0; i < 8; i++)
+        lines.push_back(line_in_bank(6, 7707 + 16 * k + i));
+      send_read(lines, 0, tag);
+    end
+    wait_quiet();
+
     // Lock table of each bank filled to its depth with mwr_ held, twice.
     // The one-line batches behind the fill wait for lock entries.
     for (int pass = 0; pass < 2; pass++)
@@ -1497,10 +1510,17 @@ module occ_validator_tb;
           send_write(none, writes, 0, tag);
         end
         wait_cycles(100);
-        $display("backpressure lock fill pass %0d bank %0d: %0d request flits waiting", pass, bank, tx_flits.size());
         mwr_stall = 1'b0;
         wait_quiet();
       end
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < 5; k++) begin
+        address_t lines [$];
+        for (int i = 0; i < 8 && 8 * k + i < 34; i++)
+          lines.push_back(line_in_stripe(8 * (100 + 8 * k + i) + bank, 5));
+        send_read(lines, 0, tag);
+      end
+    wait_quiet();
 
     // Write throughput with reads stuck behind mrq_
     mrq_stall = 1'b1;
