@@ -33,11 +33,11 @@ or detailed routing.
    F2  9f40d07 occ_bank      sign-off  +51.1 0    +8.3  0        0   31,028 5,417.3
    T1  07c325a occ_validator synthesis -7                            57,142 9,537.6
    T2  0b74573 occ_validator synthesis +3                            41,664
-   T3  6b858d7 occ_validator synthesis -18                           41,610 8,338.3
+   T3  5e52e4e occ_validator synthesis -18                           41,610 8,338.3
    T4  b9a8fab occ_validator placement -2.2  -2.2 +20.0 3,763        75,450 12,760.5
    T5  b9a8fab occ_validator placement +44.9 0    +7.3  36,741       76,206 13,142.0
    T6  b9a8fab occ_validator placement +37.6 0    +22.4 32           74,857 13,028.4
-   T7  6b858d7 occ_validator placement +49.4 0    +22.5 293          74,450 13,045.4
+   T7  5e52e4e occ_validator placement +49.4 0    +22.5 293          74,450 13,045.4
    === ======= ============= ========= ===== ==== ===== ======== === ====== ==========
 
 The records:

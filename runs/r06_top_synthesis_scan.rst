@@ -11,8 +11,8 @@ the bank as an empty stub. Run T3 synthesized the top with the flow's own
 script, with the bank as a black box timed by its slow view, from a copy of
 the bank's views of this day. Run T4 placed that netlist on the committed
 floorplan, with scan added by the layout flow. T4 ran on the tree of
-``b9a8fab`` with the changes named below, which ``6b858d7`` holds. T3 was
-run again on ``6b858d7`` and gave the same counts and estimate.
+``b9a8fab`` with the changes named below, which ``5e52e4e`` holds. T3 was
+run again on ``5e52e4e`` and gave the same counts and estimate.
 
 Changes: a target ``synth-occ_validator`` and the top's settings for the
 synthesis script (its Liberty and LEF of hardened blocks are new and

@@ -8,7 +8,7 @@ Runs T5 to T7: channel mouth and strip height
 
 Run T4 (``r06_top_synthesis_scan.rst``) overflowed global route by 3,763
 tracks. T5 and T6 ran on the tree of ``b9a8fab`` with the changes below,
-and T7 on ``6b858d7``, which holds them all. The congestion report was binned by place, and the nets of the
+and T7 on ``5e52e4e``, which holds them all. The congestion report was binned by place, and the nets of the
 worst tiles were traced to their pins in the placed DEF.
 
 Cause, first part: the tiles at the west end of the channel between the
