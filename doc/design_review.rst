@@ -28,7 +28,7 @@ The findings and their resolution are listed below.
    ==== ================================================== ========= ============================================== ========================================
    R1   The strip carries the spine (about 680 wires),     critical  West margin of about 40 um and a strip of      top global route with no overflow, and
         read data (577) and drain (553) across the                   about 70 um, block about 622 x 311 um. The     the demand at the busiest cut and over
-        ``trsp_``/``mrd_`` cut, about 2,100 wires with               south bank's drain merges through the north    the north banks in a run record (open)
+        ``trsp_``/``mrd_`` cut, about 2,100 wires with               south bank's drain merges through the north    the north banks: run T7 (open)
         control, against about 1,980 tracks in a 45 um               bank, leaving about 770 signals on M7 over
         strip; south-bank traffic used 83 to 92% of M7               each north bank.
         over the north banks.
@@ -94,3 +94,7 @@ The findings and their resolution are listed below.
         acceptance that has gone by, blocking every later            ``mwr_``.
         read.
    ==== ================================================== ========= ============================================== ========================================
+
+The strip of R1 was later re-derived from the demand measured after the
+first placement, 3,182 wires at its busiest cut, to 110.4 um, with the
+block at 711.2 by 355.6 um (top implementation datasheet, run T7).
