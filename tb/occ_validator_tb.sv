@@ -152,6 +152,7 @@ module occ_validator_tb;
   bit  mwr_stall;
   bit  mrq_stall;
   bit  mrd_stall;
+  // Lines that mwr_ may still take before it stalls; negative for no limit
   int  mwr_budget = -1;
   int  memory_latency_min = 6;
   int  memory_latency_max = 12;
@@ -1095,9 +1096,12 @@ module occ_validator_tb;
   // ==========================================================================
 
   // Lines of one stripe drained across a read. Fillers hold the low lock
-  // entries of the bank, so that the probe's stripe is locked higher up.
+  // entries of the bank, so each filler count locks the probe's stripe in
+  // another entry.
   // mwr_ stops after the probe's seventh line, and the read of its eighth
   // line must wait for that line while lines 0 to 6 of the read go ahead.
+  // Each probe line takes a lock credit until its lookup, so at most 30
+  // fillers leave room for the probe while mwr_ is held.
   function automatic address_t probe_line(int bank, int stripe, int k);
     return line_in_stripe(6600 + 8 * stripe + bank, k);
   endfunction
@@ -1231,10 +1235,10 @@ module occ_validator_tb;
     memory_latency_min = 6;
     memory_latency_max = 12;
 
-    // Read between the acceptances of one stripe's lines, across the upper
-    // half of one bank's lock table and once in every other bank
-    for (int fillers = 16; fillers < 32; fillers++)
-      drain_probe(0, fillers, fillers == 31 ? 160 : 40);
+    // Read between the acceptances of one stripe's lines, at every lock
+    // entry of one bank and once in every other bank
+    for (int fillers = 0; fillers <= 30; fillers++)
+      drain_probe(0, fillers, fillers == 30 ? 160 : 40);
     for (int bank = 1; bank < 8; bank++)
       drain_probe(bank, 25, 40);
   endtask
