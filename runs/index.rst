@@ -55,3 +55,5 @@ The records:
   bank as a black box, scan at the top and its first placement.
 * ``r07_top_strip.rst``: the overflow at the mouth of the channel between
   the rows, and the strip sized for its measured demand.
+* ``r08_mutants.rst``: mutant scores at both levels and the checks that
+  answered the survivors.
