@@ -31,6 +31,7 @@ or detailed routing.
    F1  bef195e occ_bank      sign-off  +51.5 0    +5.0  0        0   31,503 5,445.2
    R2  9f40d07 occ_bank      GDS       +48.3 0    +9.5  0        0   31,028 5,417.3
    F2  9f40d07 occ_bank      sign-off  +51.1 0    +8.3  0        0   31,028 5,417.3
+   F3  88dd894 occ_bank      sign-off  +51.1 0    +8.3  0        0   31,028 5,417.3
    T1  07c325a occ_validator synthesis -7                            57,142 9,537.6
    T2  0b74573 occ_validator synthesis +3                            41,664
    T3  5e52e4e occ_validator synthesis -18                           41,610 8,338.3
@@ -57,3 +58,5 @@ The records:
   the rows, and the strip sized for its measured demand.
 * ``r08_mutants.rst``: mutant scores at both levels and the checks that
   answered the survivors.
+* ``r09_bank_signed_off.rst``: the bank's whole sign-off run with the
+  current bench, SIGNOFF PASS.
