@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 include tools/flow_top.mk
+include tools/scan_sim.mk
+include tools/fourstate.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
@@ -16,7 +18,7 @@ PYTHON  ?= python3
 # Main targets
 # ============================================================================
 
-.PHONY: all test ci model bench early check-floorplan signoff clean
+.PHONY: all test ci model bench fourstate early check-floorplan signoff clean
 
 # The bank's views come out of one step together with its abstract.
 $(BANK_LIB_SLOW): $(BANK_LEF) ;
@@ -48,8 +50,11 @@ early: place-occ_bank synth-occ_validator
 check-floorplan: place-occ_bank
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
 
+# ---- Four-state reset check on the RTL ------------------------------------------
+fourstate: four-state four-state-fail-case
+
 # ---- Continuous integration --------------------------------------------------
-ci: bench place-occ_bank eqcheck-occ_bank early check-floorplan
+ci: bench fourstate place-occ_bank eqcheck-occ_bank early check-floorplan
 
 # ---- Sign-off of every level ---------------------------------------------------
 signoff: all
