@@ -18,7 +18,7 @@ PYTHON  ?= python3
 # Main targets
 # ============================================================================
 
-.PHONY: all test ci model bench fourstate early check-floorplan signoff clean
+.PHONY: all test ci model bench fourstate early check-floorplan check-targets check-cases signoff clean
 
 # The bank's views come out of one step together with its abstract.
 $(BANK_LIB_SLOW): $(BANK_LEF) ;
@@ -49,6 +49,15 @@ early: place-occ_bank synth-occ_validator
 # ---- Floorplan and scan targets of the placed bank ---------------------------
 check-floorplan: place-occ_bank
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
+
+# ---- Targets that sign-off does not measure ------------------------------------
+check-targets:
+	$(PYTHON) checks/targets_check.py
+
+# Each check of the project's own, seen to fail on its bad inputs.
+check-cases:
+	$(PYTHON) tests/cases/floorplan_check/make_cases.py
+	$(PYTHON) tests/cases/targets_check/make_cases.py
 
 # ---- Four-state reset check on the RTL ------------------------------------------
 fourstate: four-state four-state-fail-case

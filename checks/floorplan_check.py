@@ -1302,6 +1302,33 @@ def check_north_order(context):
     return not faults, str(len(faults)), "0"
 
 
+def check_north_buses(context):
+    """Each wide bus is one run of pins, and a group's buses follow by name."""
+    design = context.design
+    pins = placed_signal_pins(context)
+    north = sorted(((box[0] + box[2]) / 2, name) for name, box in pins.items()
+                   if any(name.startswith(g) for g in TOP_NORTH_GROUPS) and "N" in pin_sides(design, box))
+    if not north:
+        raise Unmeasured("no wide port pin on the north edge")
+    runs = []
+    for _, name in north:
+        bus = bus_bit(name)[0]
+        if not runs or runs[-1] != bus:
+            runs.append(bus)
+    faults = []
+    seen = set()
+    for bus in runs:
+        if bus in seen:
+            faults.append(f"{bus} is split")
+        seen.add(bus)
+    for group in TOP_NORTH_GROUPS:
+        order = [bus for bus in dict.fromkeys(runs) if bus.startswith(group)]
+        if order != sorted(order):
+            faults.append(f"{group} buses run {', '.join(order)}")
+    explain(faults)
+    return not faults, str(len(faults)), "0"
+
+
 def check_layer_setting(layer):
     def check(context):
         value = setting(context.config, "MAX_ROUTING_LAYER")
@@ -1446,6 +1473,7 @@ TOP_ITEMS = [
     ("keepout_cells",      check_keepout_cells),
     ("pin_sides",          check_pin_sides(top_side)),
     ("north_order",        check_north_order),
+    ("north_buses",        check_north_buses),
     ("max_routing_layer",  check_layer_setting(TOP_LAYER)),
     ("pin_layers",         check_pin_layers(TOP_LAYER, True)),
     ("scan_chains",        check_flop_chains(TOP_CHAINS)),
@@ -1479,7 +1507,7 @@ def arguments_of(argv):
     if arguments.bank_config is None:
         arguments.bank_config = ROOT / "flow" / "occ_bank" / "config.mk"
     if arguments.bank_lef is None:
-        arguments.bank_lef = ROOT / "build" / "occ_bank" / "occ_bank.lef"
+        arguments.bank_lef = ROOT / "build" / "occ_bank" / "views" / "occ_bank.lef"
     if arguments.plan is None:
         arguments.plan = ROOT / "flow" / "occ_validator" / "plan.tcl"
     return arguments

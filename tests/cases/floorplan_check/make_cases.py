@@ -121,6 +121,32 @@ def set_setting(text, name, value):
 # Stitched top
 # ============================================================================
 
+def unstitched(top_def, out):
+    """A top placed after scan insertion, with its scan flops turned back into
+    plain ones and their SI and SE pins taken off the nets, so that the cases
+    below can stitch it again. A top without scan flops is returned as it is."""
+    text = top_def.read_text()
+    components = section(text, "COMPONENTS")
+    if re.search(r"^    - \S+ DFFHQNx", components.group(0), re.M):
+        return top_def
+    flops = set()
+
+    def plain(match):
+        flops.add(match.group(2))
+        return f"{match.group(1)}DFFHQN{match.group(3)}"
+
+    body = re.sub(r"^(    - (\S+) )SDFH(x[123]_ASAP7_75t_\w+)", plain, components.group(0), flags=re.M)
+    if not flops:
+        return top_def
+    text = text[:components.start()] + body + text[components.end():]
+    nets = section(text, "NETS")
+    body = re.sub(r"\( (\S+) S[IE] \) ?", lambda m: "" if m.group(1) in flops else m.group(0), nets.group(0))
+    text = text[:nets.start()] + body + text[nets.end():]
+    copy = out / "top_unstitched.def"
+    copy.write_text(text)
+    return copy
+
+
 def stitch_top(top_def, library, mix_clocks=False, leave_plain=False):
     """A copy of the top with its own flops swapped for scan flops and stitched
     into eight chains on scan_in[32..39], the reg_clk flops on the last one."""
@@ -196,7 +222,7 @@ def main():
     parser = argparse.ArgumentParser(description="Damage placed DEFs and settings, and run the check on each.")
     parser.add_argument("--bank-def", type=Path, default=ROOT / "build/occ_bank/placed.def")
     parser.add_argument("--top-def", type=Path, default=ROOT / "build/occ_validator/occ_validator_placed.def")
-    parser.add_argument("--bank-lef", type=Path, default=ROOT / "build/occ_bank/occ_bank.lef")
+    parser.add_argument("--bank-lef", type=Path, default=ROOT / "build/occ_bank/views/occ_bank.lef")
     parser.add_argument("--netlist", type=Path, default=ROOT / "build/occ_bank/orfs/results/asap7/occ_bank/base/1_2_yosys.v")
     parser.add_argument("--out", type=Path, default=ROOT / "build/checks/cases")
     arguments = parser.parse_args()
@@ -256,6 +282,7 @@ def main():
     ]
 
     # ---- Top inputs --------------------------------------------------------
+    arguments.top_def = unstitched(arguments.top_def, arguments.out)
     top_text = arguments.top_def.read_text()
     stitched_text, _ = stitch_top(arguments.top_def, library)
     stitched = arguments.out / "top_stitched.def"
@@ -306,6 +333,8 @@ def main():
         ("pin_sides",         lambda t: move_pin(t, "reg_req", x=top_die[2] // 2, y=top_die[3] - reg_shape[3]), None, None),
         ("north_order",       lambda t: swapped_pins(t, "treq_data[0]", "treq_data[1]"), None, None),
         ("north_order",       lambda t: swapped_pins(t, "treq_valid", "trsp_valid"), None, None),
+        ("north_buses",       lambda t: swapped_pins(t, "mrq_ready", "mrq_tag[0]"), None, None),
+        ("north_buses",       lambda t: swapped_pins(t, "treq_ready", "treq_valid"), None, None),
         ("max_routing_layer", None, lambda c: set_setting(c, "MAX_ROUTING_LAYER", "M8"), None),
         ("pin_layers",        lambda t: edit_pin(t, "treq_valid", lambda s: re.sub(r"LAYER M\d", "LAYER M8", s)), None, None),
         ("scan_chains",       stitched_edit(lambda t: t.replace(f"( {first_si} SI )", "", 1)), None, None),

@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+# ============================================================================
+# targets_check.py : threshold, IR drop and clock targets across levels
+# ============================================================================
+
+import argparse
+import hashlib
+import json
+import math
+import os
+import re
+import sys
+import traceback
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+SLVT_MOST        = 28.0      # percent of logic cells, each level and in all
+IR_SHARE         = {"occ_bank": 1.0, "occ_validator": 1.5}    # percent per rail
+IR_TOTAL         = 2.5       # percent per rail, bank and top added
+BANK_TREE_SKEW   = 30.0      # ps, the bank's own tree
+ACROSS_SKEW      = 30.0      # ps, any top register against any bank register
+CORNERS          = ["SS", "TT", "FF"]     # sign-off reports
+FLAT_CORNERS     = ["slow", "fast"]        # flat timing
+MODE             = "func"
+BANK_MASTER      = "occ_bank"
+BANK_COUNT       = 8
+IR_AGREEMENT     = 0.001     # percentage points, rail items against ir_drop_pct
+
+# Cell classes that carry no logic
+PHYSICAL_ONLY    = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL"}
+
+
+class Unmeasured(Exception):
+    pass
+
+
+def shown(path):
+    absolute = Path(os.path.abspath(path))
+    try:
+        return str(absolute.relative_to(ROOT))
+    except ValueError:
+        return str(absolute)
+
+
+# ============================================================================
+# Kit cells
+# ============================================================================
+
+def kit_cells(platform_dir):
+    """Threshold flavour and class of each kit cell, and the names of hard macros."""
+    lef_dir = platform_dir / "lef"
+    cell_lefs = sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_*.lef"))
+    if not cell_lefs:
+        raise Unmeasured(f"no cell LEF in {lef_dir}")
+    cells = {}
+    blocks = {BANK_MASTER}
+    for path in sorted(lef_dir.glob("*.lef")):
+        flavour = re.match(r"asap7sc7p5t_28_([A-Z]+)_1x_", path.name)
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", path.read_text(), re.M | re.S):
+            kind = re.search(r"^\s*CLASS\s+([^;]*);", match.group(2), re.M)
+            words = kind.group(1).split() if kind else []
+            if words[:1] == ["BLOCK"]:
+                blocks.add(match.group(1))
+            elif flavour:
+                cells[match.group(1)] = (flavour.group(1), words)
+    return cells, blocks
+
+
+# ============================================================================
+# DEF components
+# ============================================================================
+
+def def_masters(path):
+    """Instance count of each master in the COMPONENTS section."""
+    if not path.is_file():
+        raise Unmeasured(f"no DEF {shown(path)}")
+    text = path.read_text()
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
+    section = re.search(r"^[ \t]*COMPONENTS[ \t]+(\d+)[ \t]*;(.*?)^[ \t]*END[ \t]+COMPONENTS\b", text, re.M | re.S)
+    if not section:
+        raise Unmeasured(f"{shown(path)} has no COMPONENTS section")
+    masters = {}
+    found = 0
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M):
+        masters[match.group(2)] = masters.get(match.group(2), 0) + 1
+        found += 1
+    if found != int(section.group(1)):
+        raise Unmeasured(f"COMPONENTS of {shown(path)} declares {section.group(1)} and holds {found}")
+    return (design.group(1) if design else ""), masters
+
+
+class CellCount:
+    def __init__(self):
+        self.logic = 0
+        self.slvt = 0
+        self.banks = 0
+        self.flavours = {}
+
+    def share(self):
+        if not self.logic:
+            raise Unmeasured("no logic cells")
+        return 100.0 * self.slvt / self.logic
+
+
+def count_cells(path, level, kit):
+    cells, blocks = kit
+    design, masters = def_masters(path)
+    if design and design != level:
+        raise Unmeasured(f"{shown(path)} holds {design}, not {level}")
+    count = CellCount()
+    unknown = []
+    for master, number in masters.items():
+        if master in cells:
+            flavour, words = cells[master]
+            if PHYSICAL_ONLY.intersection(words):
+                continue
+            count.logic += number
+            count.flavours[flavour] = count.flavours.get(flavour, 0) + number
+            if flavour == "SL":
+                count.slvt += number
+        elif master == BANK_MASTER:
+            count.banks += number
+        elif master not in blocks:
+            unknown.append(master)
+    if unknown:
+        raise Unmeasured(f"{shown(path)} uses {', '.join(sorted(unknown)[:5])}, which no kit LEF defines")
+    return count
+
+
+# ============================================================================
+# Sign-off reports
+# ============================================================================
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_report(path, layout):
+    """A level's report.json, refused if it judged another version of the layout."""
+    if not path.is_file():
+        raise Unmeasured(f"no sign-off report {shown(path)}")
+    try:
+        report = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Unmeasured(f"{shown(path)} is not JSON ({error.msg}, line {error.lineno})") from None
+    if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
+        raise Unmeasured(f"{shown(path)} has no figures")
+    inputs = report.get("inputs")
+    if not isinstance(inputs, dict):
+        raise Unmeasured(f"{shown(path)} lists no inputs")
+    recorded = inputs.get(shown(layout))
+    if recorded is None:
+        notes.append(f"{shown(path)} does not list {shown(layout)}, so its figures may be of another layout")
+    elif layout.is_file() and recorded != file_digest(layout):
+        raise Unmeasured(f"{shown(path)} was made from an older {shown(layout)}")
+    return report
+
+
+def figure(report, name, source):
+    value = report["figures"].get(name)
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+        raise Unmeasured(f"{shown(source)} has no figure {name}")
+    return float(value)
+
+
+def rail_drops(report, source):
+    """Static drop of each supply net in percent, from the items of the ir check."""
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or not isinstance(check.get("items"), list):
+        raise Unmeasured(f"{shown(source)} has no ir check")
+    drops = {}
+    for item in check["items"]:
+        name = item.get("name", "") if isinstance(item, dict) else ""
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([\d.]+)\s*%", item.get("text", ""))
+        if not match:
+            raise Unmeasured(f"{shown(source)}: ir item {name} reads '{item.get('text', '')[:40]}'")
+        drops[name[len("drop/"):]] = float(match.group(1))
+    if not drops:
+        raise Unmeasured(f"{shown(source)} has no drop item in its ir check")
+
+    # The items carry five digits, so agreement with the figure shows they were read right.
+    worst = figure(report, "ir_drop_pct", source)
+    if abs(max(drops.values()) - worst) > IR_AGREEMENT:
+        raise Unmeasured(f"{shown(source)}: worst rail item {max(drops.values()):.5f}% "
+                         f"against ir_drop_pct {worst:.5f}%")
+    return drops
+
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+def read_flat(path):
+    if not path.is_file():
+        raise Unmeasured(f"no flat timing result {shown(path)}")
+    try:
+        result = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        raise Unmeasured(f"{shown(path)} is not JSON ({error.msg}, line {error.lineno})") from None
+    corner, mode = path.stem.rsplit("_", 1)
+    if not isinstance(result, dict) or result.get("corner") != corner or result.get("mode") != mode:
+        raise Unmeasured(f"{shown(path)} does not name corner {corner} and mode {mode}")
+    if not isinstance(result.get("clocks"), dict):
+        raise Unmeasured(f"{shown(path)} has no clocks")
+    return result
+
+
+def flat_clock(result, clock, path):
+    entry = result["clocks"].get(clock)
+    if not isinstance(entry, dict):
+        raise Unmeasured(f"{shown(path)} has no clock {clock}")
+
+    # A run on the top's netlist from before its tree sees ideal clocks.
+    if flat_range(entry, "top_latency_ps", path)[1] == 0:
+        raise Unmeasured(f"{shown(path)}: {clock} is ideal at the top")
+    return entry
+
+
+def flat_range(entry, key, path):
+    value = entry.get(key)
+    if (not isinstance(value, list) or len(value) != 2
+            or not all(isinstance(v, (int, float)) and not isinstance(v, bool) for v in value)):
+        raise Unmeasured(f"{shown(path)}: {key} is not a pair of numbers")
+    low, high = float(value[0]), float(value[1])
+    if not (math.isfinite(low) and math.isfinite(high)) or low < 0 or low > high:
+        raise Unmeasured(f"{shown(path)}: {key} is [{value[0]}, {value[1]}]")
+    return low, high
+
+
+def flat_number(entry, key, path):
+    value = entry.get(key)
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value < 0:
+        raise Unmeasured(f"{shown(path)}: {key} is {value!r}")
+    return float(value)
+
+
+# ============================================================================
+# Context
+# ============================================================================
+
+class Context:
+    """Inputs, read once on first use, so that a missing one fails its items."""
+
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.cache = {}
+        self.platform_dir = Path(os.environ.get("PLATFORM_DIR") or
+                                 Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
+
+    def lazy(self, key, build):
+        if key not in self.cache:
+            try:
+                self.cache[key] = build()
+            except Unmeasured as error:
+                self.cache[key] = error
+        value = self.cache[key]
+        if isinstance(value, Unmeasured):
+            raise value
+        return value
+
+    def kit(self):
+        return self.lazy("kit", lambda: kit_cells(self.platform_dir))
+
+    def cells(self, level):
+        path = self.layout(level)
+        return self.lazy(("cells", level), lambda: count_cells(path, level, self.kit()))
+
+    def layout(self, level):
+        return self.arguments.bank_def if level == "occ_bank" else self.arguments.top_def
+
+    def report_path(self, level):
+        return self.arguments.bank_report if level == "occ_bank" else self.arguments.top_report
+
+    def report(self, level):
+        return self.lazy(("report", level), lambda: read_report(self.report_path(level), self.layout(level)))
+
+    def drops(self, level):
+        return self.lazy(("drops", level), lambda: rail_drops(self.report(level), self.report_path(level)))
+
+    def flat(self, corner):
+        path = self.arguments.flat / f"{corner}_{MODE}.json"
+        return self.lazy(("flat", corner), lambda: read_flat(path)), path
+
+
+notes = []
+
+
+def ps(value):
+    return f"{value:.1f}ps"
+
+
+def pct(value, digits=2):
+    return f"{value:.{digits}f}%"
+
+
+# ---- Threshold share -------------------------------------------------------
+
+def check_slvt(level):
+    def check(context):
+        count = context.cells(level)
+        share = count.share()
+        notes.append(", ".join(f"{name} {number}" for name, number in sorted(count.flavours.items()))
+                     + f" of {count.logic} logic cells")
+        return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST)
+    return check
+
+
+def check_slvt_all(context):
+    bank = context.cells("occ_bank")
+    top = context.cells("occ_validator")
+    if top.banks != BANK_COUNT:
+        raise Unmeasured(f"the top holds {top.banks} instances of {BANK_MASTER}, the plan {BANK_COUNT}")
+    logic = top.logic + top.banks * bank.logic
+    slvt = top.slvt + top.banks * bank.slvt
+    notes.append(f"{slvt} SLVT of {logic} logic cells, the top's and {top.banks} banks'")
+    share = 100.0 * slvt / logic
+    return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST)
+
+
+# ---- IR drop ---------------------------------------------------------------
+
+def rails_text(drops):
+    return ",".join(f"{rail}:{pct(value, 3)}" for rail, value in sorted(drops.items()))
+
+
+def check_ir_level(level):
+    def check(context):
+        drops = context.drops(level)
+        share = IR_SHARE[level]
+        return max(drops.values()) <= share, rails_text(drops), "<=" + pct(share, 3)
+    return check
+
+
+def check_ir_total(context):
+    bank = context.drops("occ_bank")
+    top = context.drops("occ_validator")
+    if set(bank) != set(top):
+        raise Unmeasured(f"the bank's rails {sorted(bank)} and the top's {sorted(top)} differ")
+    total = {rail: bank[rail] + top[rail] for rail in bank}
+    return max(total.values()) <= IR_TOTAL, rails_text(total), "<=" + pct(IR_TOTAL, 3)
+
+
+# ---- Clocks of each level --------------------------------------------------
+
+def check_level_skew(level, bound):
+    def check(context):
+        report = context.report(level)
+        skew = 1000.0 * figure(report, "clock_skew_ns", context.report_path(level))
+        if bound is None:
+            return None, ps(skew), "none-stated"
+        return skew <= bound, ps(skew), "<=" + ps(bound)
+    return check
+
+
+def check_level_insertion(level, clock):
+    def check(context):
+        report = context.report(level)
+        source = context.report_path(level)
+        arrivals = [f"{corner}:{ps(1000.0 * figure(report, f'clock_arrival_{clock}_{MODE}_{corner}_ns', source))}"
+                    for corner in context.arguments.corners]
+        return None, ",".join(arrivals), "none-stated"
+    return check
+
+
+# ---- Clocks across levels --------------------------------------------------
+
+def check_across_skew(context):
+    """Worst clock arrival difference between a top register and a bank register."""
+    values = []
+    worst = 0.0
+    for corner in context.arguments.flat_corners:
+        result, path = context.flat(corner)
+        entry = flat_clock(result, "clk", path)
+        top = flat_range(entry, "top_latency_ps", path)
+        bank = flat_range(entry, "bank_latency_ps", path)
+        skew = max(top[1] - bank[0], bank[1] - top[0])
+        notes.append(f"{corner}: top {ps(top[0])}..{ps(top[1])}, banks {ps(bank[0])}..{ps(bank[1])}, "
+                     f"top_skew_ps {entry.get('top_skew_ps')}, bank_skew_ps {entry.get('bank_skew_ps')}")
+        worst = max(worst, skew)
+        values.append(f"{corner}:{ps(skew)}")
+    return worst <= ACROSS_SKEW, ",".join(values), "<=" + ps(ACROSS_SKEW)
+
+
+def check_across_insertion(clock):
+    def check(context):
+        values = []
+        for corner in context.arguments.flat_corners:
+            result, path = context.flat(corner)
+            low, high = flat_range(flat_clock(result, clock, path), "all_latency_ps", path)
+            values.append(f"{corner}:{ps(low)}..{ps(high)}")
+        return None, ",".join(values), "none-stated"
+    return check
+
+
+def check_across_all_skew(clock):
+    def check(context):
+        values = []
+        for corner in context.arguments.flat_corners:
+            result, path = context.flat(corner)
+            values.append(f"{corner}:{ps(flat_number(flat_clock(result, clock, path), 'all_skew_ps', path))}")
+        return None, ",".join(values), "none-stated"
+    return check
+
+
+# ============================================================================
+# Items
+# ============================================================================
+
+ITEMS = [
+    ("slvt_bank",                check_slvt("occ_bank")),
+    ("slvt_top",                 check_slvt("occ_validator")),
+    ("slvt_all",                 check_slvt_all),
+    ("ir_bank",                  check_ir_level("occ_bank")),
+    ("ir_top",                   check_ir_level("occ_validator")),
+    ("ir_total",                 check_ir_total),
+    ("clk_skew_bank",            check_level_skew("occ_bank", BANK_TREE_SKEW)),
+    ("clk_insertion_bank",       check_level_insertion("occ_bank", "clk")),
+    ("clk_skew_top",             check_level_skew("occ_validator", None)),
+    ("clk_insertion_top",        check_level_insertion("occ_validator", "clk")),
+    ("reg_clk_insertion_top",    check_level_insertion("occ_validator", "reg_clk")),
+    ("clk_skew_across",          check_across_skew),
+    ("clk_skew_all",             check_across_all_skew("clk")),
+    ("clk_insertion_all",        check_across_insertion("clk")),
+    ("reg_clk_skew_all",         check_across_all_skew("reg_clk")),
+    ("reg_clk_insertion_all",    check_across_insertion("reg_clk")),
+]
+
+
+def arguments_of(argv):
+    parser = argparse.ArgumentParser(description="Threshold, IR drop and clock targets of both levels.")
+    parser.add_argument("--bank-def", type=Path, default=ROOT / "build/occ_bank/final/occ_bank.def",
+                        help="the bank's final DEF")
+    parser.add_argument("--top-def", type=Path, default=ROOT / "build/occ_validator/final/occ_validator.def",
+                        help="the top's final DEF")
+    parser.add_argument("--bank-report", type=Path, default=ROOT / "build/signoff/occ_bank/report.json",
+                        help="the bank's sign-off report")
+    parser.add_argument("--top-report", type=Path, default=ROOT / "build/signoff/occ_validator/report.json",
+                        help="the top's sign-off report")
+    parser.add_argument("--flat", type=Path, default=ROOT / "build/flat",
+                        help="folder of the flat timing results, CORNER_MODE.json")
+    parser.add_argument("--corners", nargs="+", default=CORNERS, help="corners of the sign-off reports")
+    parser.add_argument("--flat-corners", nargs="+", default=FLAT_CORNERS, help="corners of flat timing")
+    parser.add_argument("--only", nargs="+", metavar="ITEM", help="run these items alone")
+    arguments = parser.parse_args(argv)
+    known = {name for name, _ in ITEMS}
+    unknown = set(arguments.only or []) - known
+    if unknown:
+        parser.error(f"no item {', '.join(sorted(unknown))}")
+    return arguments
+
+
+def main(argv):
+    arguments = arguments_of(argv)
+    context = Context(arguments)
+    counts = {"PASS": 0, "FAIL": 0, "INFO": 0}
+    for name, check in ITEMS:
+        if arguments.only and name not in arguments.only:
+            continue
+        notes.clear()
+        try:
+            ok, value, limit = check(context)
+        except Unmeasured as error:
+            ok, value, limit = False, "unmeasured", "-"
+            notes.append(str(error))
+        except Exception:
+            ok, value, limit = False, "error", "-"
+            notes.append(traceback.format_exc().rstrip())
+        verdict = "INFO" if ok is None else "PASS" if ok else "FAIL"
+        counts[verdict] += 1
+        print(f"{verdict} {name} {value} {limit}", flush=True)
+        for note in notes:
+            print(f"  {name}: {note}", file=sys.stderr, flush=True)
+    print(f"{counts['PASS']} passed, {counts['FAIL']} failed, {counts['INFO']} without a stated target")
+    return 1 if counts["FAIL"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
