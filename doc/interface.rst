@@ -56,7 +56,9 @@ both high. Bits 511 to 0 of a flit are the payload and bits 575 to 512 are
 the sideband. Sideband bit ``n`` in the tables below is flit bit
 ``512 + n``. A sender holds valid and the flit stable until the transfer.
 The validator never makes its valid or ready outputs depend on the other
-side's ready or valid in the same cycle.
+side's ready or valid in the same cycle. Its data outputs (``trsp_data``,
+``mwr_data``, ``mrq_addr``, ``mrq_tag``) carry no meaning while their valid
+is low, and may be unknown after reset until the first transfer.
 
 .. table:: Flit and request ports
 

@@ -138,16 +138,21 @@ module occ_drain
   assign pop[2] = gather_move & ~head_valid[0] & ~head_valid[1] & head_valid[2];
   assign pop[3] = out_load & ~gather_valid & head_valid[3];
 
+  // The gate opens on a waiting line alone, and the move picks the data.
+  // gather_move follows mwr_ready, which as a gate enable would have to
+  // settle before the early clock at the gate.
   occ_clock_gate u_gather_gate (
     .clock       (clk),
-    .enable      (gather_move & gather_any),
+    .enable      (gather_any),
     .test_enable (scan_en),
     .gated_clock (gather_clock)
   );
 
   always_ff @(posedge gather_clock) begin
-    gather_line   <= gather_next;
-    gather_column <= gather_next_column;
+    if (gather_move) begin
+      gather_line   <= gather_next;
+      gather_column <= gather_next_column;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -177,16 +182,21 @@ module occ_drain
   assign out_load      = ~out_valid | mwr_ready;
   assign transfer      = out_valid & mwr_ready;
 
+  // As in the gather stage, the gate opens on an arriving line and out_load
+  // picks the data. With no line arriving the register keeps its value, so
+  // mwr_data holds still while mwr_valid is low.
   occ_clock_gate u_out_gate (
     .clock       (clk),
-    .enable      (out_load),
+    .enable      (arrive),
     .test_enable (scan_en),
     .gated_clock (out_clock)
   );
 
   always_ff @(posedge out_clock) begin
-    out_line_n <= ~arrive_line;
-    out_column <= arrive_column;
+    if (out_load) begin
+      out_line_n <= ~arrive_line;
+      out_column <= arrive_column;
+    end
   end
 
   always_ff @(posedge clk) begin
