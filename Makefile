@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/flow_top.mk
 include tools/scan_sim.mk
 include tools/fourstate.mk
+include tools/flat.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
@@ -23,9 +24,31 @@ PYTHON  ?= python3
 # The bank's views come out of one step together with its abstract.
 $(BANK_LIB_SLOW): $(BANK_LEF) ;
 
-# Every result that the checkout can rebuild, through the last stage that
-# the flow reaches today: the bank to GDS and its views, the top placed.
-all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture
+# Every result that the checkout can rebuild: both levels to GDS, the
+# bank's final netlist proved equal to its RTL, the pictures and the views
+# that chip integration takes.
+all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture \
+     top-gds top-final-picture handoff
+
+# ---- Hand-off views ----------------------------------------------------------
+# GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
+# both modes, for each level.
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff: gds-occ_bank views-occ_bank top-gds top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/occ_bank $(HANDOFF)/occ_validator
+	cp $(BANK_FINAL)/occ_bank.gds $(BANK_FINAL)/6_final.spef $(BANK_FINAL)/6_final.v \
+	   $(BANK_VIEWS)/occ_bank.lef $(BANK_VIEWS)/occ_bank_*.lib $(HANDOFF)/occ_bank/
+	mv $(HANDOFF)/occ_bank/6_final.spef $(HANDOFF)/occ_bank/occ_bank.spef
+	mv $(HANDOFF)/occ_bank/6_final.v $(HANDOFF)/occ_bank/occ_bank.v
+	cp constraints/occ_bank_func.sdc constraints/occ_bank_shift.sdc constraints/occ_bank_common.tcl \
+	   $(HANDOFF)/occ_bank/
+	cp $(TOP_FINAL)/occ_validator.gds $(TOP_FINAL)/occ_validator.spef $(TOP_FINAL)/occ_validator.v \
+	   $(TOP_VIEWS)/occ_validator.lef $(TOP_VIEWS)/occ_validator_*.lib $(HANDOFF)/occ_validator/
+	cp constraints/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF)/occ_validator/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # The test command of the README and of CI.
 test: ci
@@ -38,8 +61,8 @@ model:
 # Both levels run the same bench; the top's mutants are drawn over every
 # module, the bank's included.
 bench:
-	$(SIGNOFF) run signoff/occ_validator.toml --only lock,design,bench,mutants --out build/ci/bench_top
-	$(SIGNOFF) run signoff/occ_bank.toml --only lock,design,bench --out build/ci/bench_bank
+	$(SIGNOFF) run signoff/occ_validator.toml --only lock,design,bench,coverage,mutants --out build/ci/bench_top
+	$(SIGNOFF) run signoff/occ_bank.toml --only lock,design,bench,coverage --out build/ci/bench_bank
 
 # ---- Constraints and taps before routing -------------------------------------
 early: place-occ_bank synth-occ_validator
@@ -66,11 +89,18 @@ fourstate: four-state four-state-fail-case
 ci: bench fourstate place-occ_bank eqcheck-occ_bank early check-floorplan
 
 # ---- Sign-off of every level ---------------------------------------------------
+# The bank's whole run comes first, since the top's run asks for it. The
+# project's own checks follow on the final netlists.
 signoff: all
 	$(SIGNOFF) run signoff/occ_bank.toml
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
 	$(PYTHON) checks/floorplan_check.py --level occ_validator --def $(TOP_PLACED) --bank-lef $(BANK_LEF)
-	$(SIGNOFF) run signoff/occ_validator.toml
+	$(SIGNOFF) run signoff/occ_validator.toml -j 4
+	$(MAKE) scan-shift-occ_bank scan-shift-occ_validator scan-shift-fail-case
+	$(MAKE) four-state four-state-netlist four-state-fail-case
+	$(MAKE) flat-timing flat-timing-fail-case
+	$(PYTHON) checks/targets_check.py
 
 clean:
-	rm -rf build/occ_bank build/occ_validator build/ci build/synth
+	rm -rf build/occ_bank build/occ_validator build/ci build/synth build/handoff build/scan \
+	       build/fourstate build/flat build/targets
