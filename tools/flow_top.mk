@@ -11,6 +11,8 @@ TOP_SYNTH     ?= build/synth/$(TOP_NAME)
 TOP_NETLIST   ?= $(TOP_SYNTH)/$(TOP_NAME).v
 BANK_LEF      ?= build/occ_bank/views/occ_bank.lef
 BANK_LIB_SLOW ?= build/occ_bank/views/occ_bank_slow.lib
+BANK_LIB_FAST ?= build/occ_bank/views/occ_bank_fast.lib
+BANK_GDS      ?= build/occ_bank/views/occ_bank.gds
 TOP_THREADS   ?= 4
 
 GATESYN ?= gatesyn
@@ -30,7 +32,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) \
-	BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW))
+	BANK_LEF=$(abspath $(BANK_LEF)) BANK_LIB_SLOW=$(abspath $(BANK_LIB_SLOW)) \
+	BANK_LIB_FAST=$(abspath $(BANK_LIB_FAST)) BANK_GDS=$(abspath $(BANK_GDS))
 
 # ---- Content checksums -----------------------------------------------------
 # A stage reruns when the content of one of its inputs changes, not its date.
@@ -51,12 +54,24 @@ TOP_PLACE_INPUTS   := $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP
 TOP_REPORT_INPUTS  := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_FLOW)/plan.tcl $(TOP_FLOW)/placed_report.tcl
 TOP_ROUTE_INPUTS   := $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/congestion.tcl
 TOP_PICTURE_INPUTS := $(TOP_PLACED) $(TOP_FLOW)/picture.tcl
+TOP_CTS_INPUTS     := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(BANK_LIB_FAST) $(TOP_FLOW)/config.mk \
+	$(TOP_FLOW)/plan.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl
+TOP_GRT_INPUTS     := $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl
+TOP_DRT_INPUTS     := $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/detail_route.tcl
+TOP_ECO_INPUTS     := $(TOP_RESULTS)/5_route_routed.odb $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/eco.tcl
+TOP_FINAL_INPUTS   := $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_FLOW)/config.mk \
+	$(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/final.tcl
 
 $(eval $(call top_stamp,floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,report,$(TOP_REPORT_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
 $(eval $(call top_stamp,picture,$(TOP_PICTURE_INPUTS)))
+$(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
+$(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
+$(eval $(call top_stamp,drt,$(TOP_DRT_INPUTS)))
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
+$(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 # ---- Synthesis -------------------------------------------------------------
 # design.json's sources without the bank's own, which stays a black box timed
@@ -97,21 +112,103 @@ $(TOP_REPORTS)/3_congestion.rpt: $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/congestion.tcl) \
 		RUN_LOG_NAME_STEM=3_congestion
 
+# ---- Clock tree, routing and GDS -------------------------------------------
+# Each stage clears the results of the later ones, since the stock flow
+# would otherwise take an old file for a new one.
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sum
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route_routed.odb: $(TOP_STAMPS)/drt.sum
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(TOP_RESULTS)/5_route.odb $@
+
+# The routed database stays as the router left it, and the repair on it
+# writes the database that the final stage reads.
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sum
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(TOP_FINAL)/$(TOP_NAME).def: $(TOP_STAMPS)/final.sum
+	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-finish
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP_NAME).v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/$(TOP_NAME).sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/$(TOP_NAME).spef
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_FINAL)/$(TOP_NAME).gds: $(TOP_FINAL)/$(TOP_NAME).def
+	rm -f $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_1_merged.gds
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# ---- Views for chip integration --------------------------------------------
+# One session a corner, from constraints without driving cells, as for the
+# bank. The libraries of each corner are the platform's with the bank's own.
+TOP_VIEWS      := $(TOP_BUILD)/views
+TOP_CELL_LIBS  := $(foreach vt,L R SL,\
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+
+$(TOP_VIEWS)/$(TOP_NAME).lef: $(TOP_FINAL)/$(TOP_NAME).gds $(TOP_FLOW)/abstract.tcl
+	rm -rf $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS)
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(TOP_VIEWS)/view.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow)    libs="$(TOP_CELL_LIBS) $(BANK_LIB_SLOW)" ;; \
+	    typical) libs="$(subst _SS_,_TT_,$(TOP_CELL_LIBS)) $(dir $(BANK_LIB_SLOW))occ_bank_typical.lib" ;; \
+	    fast)    libs="$(subst _SS_,_FF_,$(TOP_CELL_LIBS)) $(BANK_LIB_FAST)" ;; \
+	  esac; \
+	  env VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOP_FINAL)/$(TOP_NAME).spef VIEW_SDC=$(TOP_VIEWS)/view.sdc \
+	  VIEW_LIB=$(TOP_VIEWS)/$(TOP_NAME)_$$corner.lib \
+	  $$( [ $$corner = slow ] && echo VIEW_LEF=$@.new ) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/abstract.tcl \
+	    > $(TOP_VIEWS)/$$corner.log 2>&1 || { tail $(TOP_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	mv $@.new $@
+
 # laypnr draws no pictures, so openroad reads the placed DEF for this one.
 $(TOP_PICTURE): $(TOP_STAMPS)/picture.sum
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(OPENROAD) run \
 		RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=3_picture \
-		TOP_PLACED=$(abspath $(TOP_PLACED)) TOP_PICTURE=$(abspath $@)
+		PICTURE_DEF=$(abspath $(TOP_PLACED)) PICTURE_PNG=$(abspath $@)
+
+$(TOP_FINAL)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_NAME).def $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) OPENROAD_EXE=$(OPENROAD) run \
+		RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
+		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
 # ---- Targets ---------------------------------------------------------------
 .PHONY: synth-occ_validator top-floorplan top-place top-report top-congestion top-picture top-early \
-	top-early-synth FORCE
+	top-early-synth top-cts top-grt top-route top-eco top-final top-gds top-final-picture top-views FORCE
 synth-occ_validator: $(TOP_NETLIST)
 top-floorplan:  $(TOP_RESULTS)/2_floorplan.odb
 top-place:      $(TOP_RESULTS)/3_place.odb
 top-report:     $(TOP_PLACED)
 top-congestion: $(TOP_REPORTS)/3_congestion.rpt
 top-picture:    $(TOP_PICTURE)
+top-cts:        $(TOP_RESULTS)/4_cts.odb
+top-grt:        $(TOP_RESULTS)/5_1_grt.odb
+top-route:      $(TOP_RESULTS)/5_route_routed.odb
+top-eco:        $(TOP_RESULTS)/5_route.odb
+top-final:      $(TOP_FINAL)/$(TOP_NAME).def
+top-gds:        $(TOP_FINAL)/$(TOP_NAME).gds
+top-final-picture: $(TOP_FINAL)/$(TOP_NAME).png
+top-views:      $(TOP_VIEWS)/$(TOP_NAME).lef
 
 # TOP_SIGNOFF_ARGS takes, for one, -D bank_views=DIR for a copy of the views.
 TOP_SIGNOFF_ARGS ?=
