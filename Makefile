@@ -19,7 +19,7 @@ PYTHON  ?= python3
 # Main targets
 # ============================================================================
 
-.PHONY: all test ci model bench fourstate early check-floorplan check-targets check-cases signoff clean
+.PHONY: all test ci model bench bumps fourstate early check-floorplan check-targets check-cases signoff clean
 
 # The bank's views come out of one step together with its abstract.
 $(BANK_LIB_SLOW): $(BANK_LEF) ;
@@ -72,6 +72,11 @@ early: place-occ_bank synth-occ_validator
 # ---- Floorplan and scan targets of the placed bank ---------------------------
 check-floorplan: place-occ_bank
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
+
+# ---- Supply bumps for the static drop check ----------------------------------
+# The feed points are generated from the top's M9 straps and committed.
+bumps: $(TOP_FINAL)/$(TOP_NAME).def
+	$(PYTHON) flow/occ_validator/bumps.py --def $< --out signoff/occ_validator.bumps.toml
 
 # ---- Targets that sign-off does not measure ------------------------------------
 check-targets:

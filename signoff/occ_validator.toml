@@ -1,18 +1,21 @@
-include = "signoff/occ_validator.limits.toml"
+include = ["signoff/occ_validator.limits.toml", "signoff/occ_validator.bumps.toml"]
 design  = "design.json"
 
 # ---- Paths ---------------------------------------------------------------------
 # The bank's flow writes its abstract and timing views to bank_views, and
 # -D bank_views=DIR points a run at a saved copy while the bank is rebuilt.
-# -D layout=DEF runs the logic checks on a layout before the routed one.
+# -D layout=DEF runs the logic checks on a layout before the routed one, and
+# -D stream=GDS points the decks at a saved copy of the GDS.
 [vars]
 bank_views = "build/occ_bank/views"
 layout     = "build/occ_validator/final/occ_validator.def"
+stream     = "build/occ_validator/final/occ_validator.gds"
 
 # ---- Layout --------------------------------------------------------------------
 [files]
 synth = "build/synth/occ_validator/occ_validator.v"
 def   = "$layout"
+gds   = "$stream"
 
 # ---- Modes ---------------------------------------------------------------------
 [[mode]]

@@ -17,6 +17,11 @@ export SDC_FILE      = $(OCC_ROOT)/constraints/occ_validator_func.sdc
 export CORNER        = WC
 export ASAP7_USE_VT  = RVT LVT SLVT
 
+# Repair after the tree works at both corners, each with the bank's own view.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
+
 # ---- Banks -----------------------------------------------------------------
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
@@ -50,7 +55,34 @@ export PLACE_DENSITY         = 0.40
 export POST_DETAIL_PLACE_TCL = $(OCC_FLOW_DIR)/place.tcl
 
 # ---- Clock tree ------------------------------------------------------------
-export PRE_CTS_TCL = $(OCC_FLOW_DIR)/trunk.tcl
+# The stock repair after the tree is skipped: post_cts.tcl reads the SDC
+# again once the tree stands, so that the port budgets count from the mean
+# arrival of the built tree, and repairs then.
+export PRE_CTS_TCL            = $(OCC_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(OCC_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC             = $(OCC_ROOT)/constraints/occ_validator_func.sdc
+
+# Hold is padded to a small margin only: the routed tree and wires change
+# the hold picture again, and the repair on the routes adds what is missing.
+# Padding that outlives its need costs setup on the port paths.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 4
+
+# ---- Global and detailed route ---------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(OCC_FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW_DIR)/detail_route.tcl
+
+# ---- Final -----------------------------------------------------------------
+# The bank's GDS is merged into the top's. Its memories are empty cells.
+export PRE_FINAL_REPORT_TCL  = $(OCC_FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(OCC_FLOW_DIR)/final.tcl
+export ADDITIONAL_GDS        = $(BANK_GDS)
+export GDS_ALLOW_EMPTY       = fake.*
+
+# ---- Reports ---------------------------------------------------------------
+# The hooks write their own reports, so the stock metrics are left out.
+export SKIP_REPORT_METRICS = 1
 
 # ---- Routing layers --------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2

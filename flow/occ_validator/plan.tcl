@@ -20,9 +20,14 @@ set ::plan::bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 # width (54 nm) and the vertical layers' pitches (36, 48 and 64 nm), so that
 # the bank's pin tracks coincide with the top's. Rows set the grid in y.
 set ::plan::x_grid 1.728
-foreach library [[ord::get_db] getLibs] {
-  set site [$library findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} { set ::plan::y_grid [ord::dbu_to_microns [$site getHeight]] }
+# Later stages no longer see PLACE_SITE, and take the site from the rows.
+if {[info exists ::env(PLACE_SITE)]} {
+  foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} { set ::plan::y_grid [ord::dbu_to_microns [$site getHeight]] }
+  }
+} else {
+  set ::plan::y_grid [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 }
 
 proc ::plan::snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
@@ -52,7 +57,8 @@ set ::plan::west_least   40.0
 set ::plan::columns      4
 
 # The south banks' drain inputs face the die's south edge and are tied off
-# by the top, so a few rows under them hold the tie cells.
+# by the top. A margin of a few rows, with no cells, gives their wires room
+# to reach the pins.
 set ::plan::south_margin [expr {8 * $::plan::y_grid}]
 
 set ::plan::column_pitch [::plan::snap_down [expr {$::plan::bank_width + $::plan::channel_most}] $::plan::x_grid]
