@@ -107,7 +107,7 @@ $(BANK_BUILD)/floorplan.stamp: $(BANK_NETLIST) flow-always
 
 # A new floorplan clears every later stage, so their stamps go too.
 BANK_LATER_STAMPS = $(addprefix $(BANK_BUILD)/,place.stamp cts.stamp grt.stamp route.stamp \
-                      final.stamp views.stamp eqcheck_final.stamp)
+                      eco.stamp final.stamp views.stamp eqcheck_final.stamp)
 
 $(BANK_RESULTS)/2_floorplan.odb: $(BANK_BUILD)/floorplan.stamp
 	rm -rf $(BANK_WORK) $(BANK_LATER_STAMPS)
@@ -215,14 +215,31 @@ BANK_ROUTE_FILES = $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_1_grt.sdc $(BAN
                    flow/occ_bank/detail_route.tcl
 
 .PHONY: route-occ_bank
-route-occ_bank: $(BANK_RESULTS)/5_route.odb
+route-occ_bank: $(BANK_RESULTS)/5_route_routed.odb
 
 $(BANK_BUILD)/route.stamp: $(BANK_RESULTS)/5_1_grt.odb flow-always
 	$(call stage_stamp,$(BANK_DONT_USE),$(BANK_ROUTE_FILES))
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_BUILD)/route.stamp
-	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route.* $(BANK_BUILD)/final.stamp
+$(BANK_RESULTS)/5_route_routed.odb: $(BANK_BUILD)/route.stamp
+	rm -f $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_route* $(BANK_BUILD)/final.stamp
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(BANK_RESULTS)/5_route.odb $@
+
+# ---- Repair on the routes --------------------------------------------------
+# The routed database stays as the router left it, and the repair on it
+# writes the database that the final stage reads.
+BANK_ECO_FILES = $(BANK_RESULTS)/5_route_routed.odb $(BANK_CONFIG) $(BANK_SDC) flow/common/eco.tcl
+
+.PHONY: eco-occ_bank
+eco-occ_bank: $(BANK_RESULTS)/5_route.odb
+
+$(BANK_BUILD)/eco.stamp: $(BANK_RESULTS)/5_route_routed.odb flow-always
+	$(call stage_stamp,$(BANK_DONT_USE),$(BANK_ECO_FILES))
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_BUILD)/eco.stamp
+	rm -f $(BANK_RESULTS)/5_route.odb $(BANK_BUILD)/final.stamp
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
 
 # ---- Final database, netlist and reports -----------------------------------
 # The stock final step writes the database and DEF before it extracts, then

@@ -58,7 +58,7 @@ TOP_CTS_INPUTS     := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(BANK_LIB_FAST) $(T
 	$(TOP_FLOW)/plan.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl
 TOP_GRT_INPUTS     := $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl
 TOP_DRT_INPUTS     := $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/detail_route.tcl
-TOP_ECO_INPUTS     := $(TOP_RESULTS)/5_route_routed.odb $(TOP_SDC) $(TOP_FLOW)/config.mk $(TOP_FLOW)/eco.tcl
+TOP_ECO_INPUTS     := $(TOP_RESULTS)/5_route_routed.odb $(TOP_SDC) $(TOP_FLOW)/config.mk flow/common/eco.tcl
 TOP_FINAL_INPUTS   := $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_FLOW)/config.mk \
 	$(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/final.tcl
 
@@ -134,7 +134,7 @@ $(TOP_RESULTS)/5_route_routed.odb: $(TOP_STAMPS)/drt.sum
 # writes the database that the final stage reads.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sum
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 $(TOP_FINAL)/$(TOP_NAME).def: $(TOP_STAMPS)/final.sum
