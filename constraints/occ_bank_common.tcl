@@ -49,6 +49,11 @@ set result_out [get_ports {vote_valid vote_batch[*] vote_mismatch vote_held
 set_output_delay {*}$outside -max $outside_max $result_out
 set_output_delay {*}$outside -min 0            $result_out
 
+# A south bank's results cross the bank above it on M7 to the strip, which
+# holds the first cell that the top can place: about 130 um of wire, 32 fF
+# as extracted in the top's run T12.
+set_load 35 $result_out
+
 # ---- Drain, north edge -----------------------------------------------------
 set drain_in  [get_ports {drn_credit acc_valid acc_south}]
 set drain_out [get_ports {drn_valid drn_data[*] drn_addr[*] drn_batch[*]

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : timing and limit repair on the routed top
+# eco.tcl : timing and limit repair on a routed level
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,7 +19,8 @@ set extract_args [list -ext_model_file $::env(RCX_RULES)]
 set cells_before [llength [get_cells *]]
 
 remove_fillers
-repair_routed_timing -setup_margin 5 -hold_margin 3 -more_rounds -all_gains -extract_args $extract_args
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -more_rounds -all_gains -extract_args $extract_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -87,5 +87,11 @@ export SKIP_REPORT_METRICS = 1
 # ---- Detailed route and fillers --------------------------------------------
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/detail_route.tcl
 
+# ---- Repair on the routes --------------------------------------------------
+# Hold inside a bank reads a few ps worse in flat timing than alone, so the
+# bank keeps more of it in hand than the top.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 8
+
 # ---- Final -----------------------------------------------------------------
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl

@@ -73,6 +73,10 @@ export HOLD_SLACK_MARGIN  = 4
 export POST_GLOBAL_ROUTE_TCL = $(OCC_FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW_DIR)/detail_route.tcl
 
+# ---- Repair on the routes --------------------------------------------------
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 3
+
 # ---- Final -----------------------------------------------------------------
 # The bank's GDS is merged into the top's. Its memories are empty cells.
 export PRE_FINAL_REPORT_TCL  = $(OCC_FLOW_DIR)/layer_rc.tcl
