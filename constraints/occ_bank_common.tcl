@@ -64,6 +64,11 @@ set_input_delay  {*}$outside -min 0            $drain_in
 set_output_delay {*}$outside -max $outside_max $drain_out
 set_output_delay {*}$outside -min 0            $drain_out
 
+# The drain outputs of a south bank feed the bank above across the channel,
+# where the inputs allow a slew of only about 300 ps. At 4 fF they were
+# driven too weakly for that in the top's run T13.
+set_load 15 $drain_out
+
 # ---- Drain from the bank below, south edge ---------------------------------
 set south_in  [get_ports {sin_valid sin_data[*] sin_addr[*] sin_batch[*]}]
 set south_out [get_ports {sin_credit sacc_valid}]
@@ -89,3 +94,6 @@ set_input_delay  {*}$outside -max $outside_max $scan_in_ports
 set_input_delay  {*}$outside -min 0            $scan_in_ports
 set_output_delay {*}$outside -max $outside_max $scan_out_ports
 set_output_delay {*}$outside -min 0            $scan_out_ports
+
+# A south bank's chains leave it on the north edge and run to the strip.
+set_load 35 $scan_out_ports

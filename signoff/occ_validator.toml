@@ -1,19 +1,25 @@
 include = ["signoff/occ_validator.limits.toml", "signoff/occ_validator.bumps.toml"]
 design  = "design.json"
 
+# The top holds eight banks and about 113,000 cells of its own, so every
+# tool of the run gets three times its usual time.
+patience = 3
+
 # ---- Paths ---------------------------------------------------------------------
 # The bank's flow writes its abstract and timing views to bank_views, and
 # -D bank_views=DIR points a run at a saved copy while the bank is rebuilt.
 # -D layout=DEF runs the logic checks on a layout before the routed one, and
-# -D stream=GDS points the decks at a saved copy of the GDS.
+# -D stream=GDS and -D netlist=V point the decks and the logic checks at
+# saved copies of the GDS and the synthesized netlist.
 [vars]
 bank_views = "build/occ_bank/views"
 layout     = "build/occ_validator/final/occ_validator.def"
 stream     = "build/occ_validator/final/occ_validator.gds"
+netlist    = "build/synth/occ_validator/occ_validator.v"
 
 # ---- Layout --------------------------------------------------------------------
 [files]
-synth = "build/synth/occ_validator/occ_validator.v"
+synth = "$netlist"
 def   = "$layout"
 gds   = "$stream"
 
@@ -82,6 +88,36 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's scan flip-flops and chains are put in by the layout flow, after synthesis"
 
+# ---- Structure -------------------------------------------------------------------
+# The memory read data carries no sideband (interface specification, section
+# 2.2), and request sideband bits 63 to 58 belong to no field (section 3.1),
+# so the validator reads neither.
+[[allow]]
+what   = "unread_input"
+names  = ["mrd_data[512]", "mrd_data[513]", "mrd_data[514]", "mrd_data[515]", "mrd_data[516]", "mrd_data[517]",
+             "mrd_data[518]", "mrd_data[519]", "mrd_data[520]", "mrd_data[521]", "mrd_data[522]", "mrd_data[523]",
+             "mrd_data[524]", "mrd_data[525]", "mrd_data[526]", "mrd_data[527]", "mrd_data[528]", "mrd_data[529]",
+             "mrd_data[530]", "mrd_data[531]", "mrd_data[532]", "mrd_data[533]", "mrd_data[534]", "mrd_data[535]",
+             "mrd_data[536]", "mrd_data[537]", "mrd_data[538]", "mrd_data[539]", "mrd_data[540]", "mrd_data[541]",
+             "mrd_data[542]", "mrd_data[543]", "mrd_data[544]", "mrd_data[545]", "mrd_data[546]", "mrd_data[547]",
+             "mrd_data[548]", "mrd_data[549]", "mrd_data[550]", "mrd_data[551]", "mrd_data[552]", "mrd_data[553]",
+             "mrd_data[554]", "mrd_data[555]", "mrd_data[556]", "mrd_data[557]", "mrd_data[558]", "mrd_data[559]",
+             "mrd_data[560]", "mrd_data[561]", "mrd_data[562]", "mrd_data[563]", "mrd_data[564]", "mrd_data[565]",
+             "mrd_data[566]", "mrd_data[567]", "mrd_data[568]", "mrd_data[569]", "mrd_data[570]", "mrd_data[571]",
+             "mrd_data[572]", "mrd_data[573]", "mrd_data[574]", "mrd_data[575]",
+             "treq_data[570]", "treq_data[571]", "treq_data[572]", "treq_data[573]", "treq_data[574]", "treq_data[575]"]
+reason = "the read data sideband is not used, and request flit bits 575 to 570 belong to no sideband field"
+
+# The memory write flit's sideband holds the 40-bit line address; its upper
+# 24 bits are driven low.
+[[allow]]
+what   = "constant_output"
+names  = ["mwr_data[552]", "mwr_data[553]", "mwr_data[554]", "mwr_data[555]", "mwr_data[556]", "mwr_data[557]",
+             "mwr_data[558]", "mwr_data[559]", "mwr_data[560]", "mwr_data[561]", "mwr_data[562]", "mwr_data[563]",
+             "mwr_data[564]", "mwr_data[565]", "mwr_data[566]", "mwr_data[567]", "mwr_data[568]", "mwr_data[569]",
+             "mwr_data[570]", "mwr_data[571]", "mwr_data[572]", "mwr_data[573]", "mwr_data[574]", "mwr_data[575]"]
+reason = "unused sideband bits of the memory write flit are driven low"
+
 # ---- Crossings -------------------------------------------------------------------
 # Register port handshake: a level request from reg_clk to clk and a level
 # acknowledge back, each through a two-flop synchronizer.
@@ -99,6 +135,18 @@ scheme = "qualified"
 from   = ["u_regport.u_request.hold_addr*", "u_regport.u_request.hold_write*",
           "u_regport.u_request.hold_wdata*", "u_regport.read_hold*"]
 reason = "held while the synchronized request or acknowledge qualifies the reader"
+
+# The synchronized clk reset is registered twice more on its way to the
+# banks (bank_reset_root, then bank_reset for each column), and each bank
+# takes its rst_n into a register of its own at the edge. The search does
+# not look inside a hardened bank, so it takes bank_reset for the first
+# stage of a chain that ends at the bank pins.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["bank_reset*"]
+modes  = ["func"]
+reason = "reset pipeline to the banks behind u_clk_reset; each bank registers rst_n at its edge"
 
 # Each reset asserts asynchronously and is released through its own
 # two-flop synchronizer.

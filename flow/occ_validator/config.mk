@@ -74,8 +74,10 @@ export POST_GLOBAL_ROUTE_TCL = $(OCC_FLOW_DIR)/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW_DIR)/detail_route.tcl
 
 # ---- Repair on the routes --------------------------------------------------
+# Sign-off read hold 4.6 ps worse than the flow at a scan input in run T13,
+# so the repair keeps 8 ps in hand.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 3
+export ECO_HOLD_MARGIN  = 8
 
 # ---- Final -----------------------------------------------------------------
 # The bank's GDS is merged into the top's. Its memories are empty cells.

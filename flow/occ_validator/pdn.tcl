@@ -13,13 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rows reach M8 through M5 straps alone, so that M4 and M6 stay free for
 # the strip's east-west buses. The stacked vias from M5 to M8 are held to two
 # rows of cuts for the same reason.
+# M8 and M9 carry the eight banks' current to the bumps. With a strap of
+# 1.6 um for each net every 20 um the static drop was 5.2% (run T13), so
+# the straps are 2 um wide, the widest allowed, and M9 has one for each net
+# every 10 um. M8 keeps its 20 um pitch, since each M8 strap brings a row of
+# stacked vias down to M5 that M6 and M7 wires must pass around.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 8.400 -pitch 20.00 -offset 4.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 8.400 -pitch 20.00 -offset 4.000
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 8.000 -pitch 20.00 -offset 4.000
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

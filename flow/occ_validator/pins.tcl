@@ -110,3 +110,13 @@ set unplaced [lmap bterm [$block getBTerms] {
 if {[llength $unplaced]} {
   error "pins without a place in the plan: $unplaced"
 }
+
+# ---- South margin taps -----------------------------------------------------
+# The margin is an exclusive region, and its taps join the ties in it.
+set margin_group [$block findGroup south_margin]
+set margin_top   [ord::microns_to_dbu $::plan::south_margin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+  if {[[$inst getBBox] yMax] > $margin_top} continue
+  $margin_group addInst $inst
+}
