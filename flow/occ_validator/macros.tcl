@@ -60,7 +60,7 @@ foreach bank {1 3 5 7} {
   set pins [lsort -integer -index 0 $pins]
   for {set first 0} {$first < [llength $pins]} {incr first 8} {
     set tie [odb::dbInst_create $block $tie_master tie_south_${bank}_$ties]
-    set net [odb::dbNet_create $block tie_south_${bank}_$ties]
+    set net [odb::dbNet_create $block tie_south_${bank}_${ties}_low]
     [$tie findITerm L] connect $net
     foreach entry [lrange $pins $first [expr {$first + 7}]] {
       set iterm [lindex $entry 1]
