@@ -10,6 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- Standard cells and mesh -----------------------------------------------
+# M5 straps of 0.12 um left 3.5% of drop in the strip's cells (run T18), as
+# each carries its rows' current up to 10 um to the next M8 strap of its
+# net, so they are 0.504 um wide.
 # Cell rows reach M8 through M5 straps alone, so that M4 and M6 stay free for
 # the strip's east-west buses. The stacked vias from M5 to M8 are held to two
 # rows of cuts for the same reason.
@@ -22,7 +25,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid top -layer M5 -width 0.504 -spacing 0.216 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 8.000 -pitch 20.00 -offset 4.000
 add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
 
