@@ -223,10 +223,21 @@ The constraints are ``constraints/occ_bank_func.sdc`` and
    derate, cells and wires         0.95 and 1.05          0.95 and 1.05
    derate, memories                0.90 and 1.10          0.90 and 1.10
    input driver                    BUFx4_ASAP7_75t_R      BUFx4_ASAP7_75t_R
-   output load                     4 fF                   4 fF
+   output load, results, scan      35 fF                  35 fF
+   output load, drain              15 fF                  15 fF
+   output load, other ports        4 fF                   4 fF
    ``scan_en``                     0 at sign-off          1
    outside share of every port     65% (max), 0 (min)     65% (max), 0 (min)
    =============================== ====================== ======================
+
+The results of a south bank cross the bank above it on M7 to the top's
+strip, whose first row is about 130 um from the pins, and the top can place
+no cell nearer. In the top's run T12 such a net carried 32 fF against the
+23 fF that the bank's output drivers then allowed, so the result outputs
+are constrained with 35 fF, and the scan outputs, which also reach the
+strip, likewise. The drain outputs of a south bank feed the bank above
+across the channel, whose inputs allow a slew of only about 300 ps, and
+are constrained with 15 fF (run R4).
 
 Port delays count from the mean clock arrival at the bank's registers. In
 the layout flow ``scan_en`` is left free, so that the shift paths are timed
@@ -414,6 +425,19 @@ are listed below.
    taps, fill cells, decaps            1,984, 17,411, 23,949
    =================================== =====================
 
+9.3 Repair on the routes
+------------------------
+
+From run R3 on, the routed bank is repaired once more on its extracted
+wires (``flow/common/eco.tcl``): fill cells come out, sizing, buffering and
+hold padding work round by round with routing and extraction after each,
+and the fill goes back. A round that makes timing or the limits worse is
+undone. The bank keeps 5 ps of setup and 8 ps of hold in hand, since hold
+inside a bank reads a few ps worse in flat timing than alone. In run R3 the
+repair took the three hold buffers whose input slew was over its limit
+(391 ps against 320 ps) back within it. Fill included, the bank went from
+74,515 to 75,508 instances.
+
 10. Routed timing
 =================
 
@@ -453,6 +477,12 @@ slow view, which the top's tree has to meet.
 
 12. Sign-off
 ============
+
+The current layout is that of run R4 (commit ``1ad42c3``). Its whole
+sign-off run F5 (32 minutes with six threads) ends in SIGNOFF PASS, with
+setup +42.4 ps at SS, hold +6.9 ps at FF, an IR drop of 0.62%, 48.2 mW,
+31,707 cells and 5,455.4 um2 of cell area. The runs before it are
+described below.
 
 Run F2 (``make signoff-occ_bank SIGNOFF_ARGS=--record``, 38 minutes on the
 layout of R2) passed 25 checks, among them timing in both modes at every

@@ -120,20 +120,29 @@ it.
 2.4 Rows, channels and margins
 ------------------------------
 
-Cells are placed only in the strip and the south margin. No row crosses
-the height of the bank array, west margin included, so the channels hold
-wires alone. The south banks' ports are reached on M7 over the north banks
-and dropped into the channel between the rows, next to the drain wires that
-cross it from each south bank to the bank above. Buffers on those wires
-would otherwise be legalized into the channels beside the north banks,
-whose vertical tracks they then fill. Rows in the west margin drew the
-drivers of bank 1 in the same way: about 4,400 cells stood there in run T4,
-and their wires entered the channel between the rows at its west end, which
-overflowed by 1,426 tracks.
+Cells are placed only in the strip. No row crosses the height of the bank
+array, west margin included, so the channels hold wires alone. The south
+banks' ports are reached on M7 over the north banks and dropped into the
+channel between the rows, next to the drain wires that cross it from each
+south bank to the bank above. Buffers on those wires would otherwise be
+legalized into the channels beside the north banks, whose vertical tracks
+they then fill. Rows in the west margin drew the drivers of bank 1 in the
+same way: about 4,400 cells stood there in run T4, and their wires entered
+the channel between the rows at its west end, which overflowed by 1,426
+tracks.
 
 The drain inputs of the south banks face the die's south edge and are tied
-off by the top. Eight rows (2.16 um) under the south row hold these tie
-cells and give the router access to the pins from below.
+off by the top. Eight rows (2.16 um) of margin under the south row give the
+router access to these pins from below. The margin first held rows for the
+tie cells, but in run T11 (section 9) it drew 4,487 repair buffers of the
+south banks' outputs, whose pins lie nearer to it than to the strip, and
+global route overflowed there by 439 tracks. It holds no cells since.
+
+The lowest 20 um of the strip, where the north banks' pins enter it, is a
+soft placement blockage: global placement keeps cells out, and
+legalization may still use it. The wires from those pins turn east and
+west there on M4 and M6, and in run T9 the cells packed into that band left
+56 tracks of overflow at its M5 strap columns.
 
 3. Pins
 =======
@@ -198,8 +207,8 @@ horizontal tracks. The straps are listed below.
    M1, M2  horizontal   0.018 um  0.27 um    cell rails
    M5      vertical     0.120 um  10.80 um   outside the banks
    M7      vertical     0.544 um  13.60 um   over each bank
-   M8      horizontal   1.600 um  20.00 um   whole die
-   M9      vertical     1.600 um  20.00 um   whole die, supply pins
+   M8      horizontal   2.000 um  20.00 um   whole die
+   M9      vertical     2.000 um  10.00 um   whole die, supply pins
    ======= ============ ========= ========== ==================================
 
 Each pitch holds one VDD and one VSS strap. Vias from M6 to M7 and from M7
@@ -209,46 +218,49 @@ from M5 to M8 have at most two rows of cuts, which keeps their M6 and M7
 landings small. The static drop allowed above the banks is 1.5% of the
 supply.
 
+Sign-off feeds the mesh at the chip's supply bumps, which are assumed to
+stand on a 40 um grid for each rail, the VSS grid offset by half a pitch
+from the VDD grid, each bump a 16 um pad over an M9 strap of its own net.
+``flow/occ_validator/bumps.py`` places them on the routed top's M9 straps
+and writes the feed points, three a pad, to
+``signoff/occ_validator.bumps.toml``. With 1.6 um straps every 20 um on M8
+and M9 the drop was 5.2% (run T13, ``runs/r11_top_signoff.rst``), so M8
+and M9 now carry 2 um straps, the widest that the rules allow, and M9 has
+one for each net every 10 um. M8 keeps its pitch, because each of its
+straps brings a row of stacked vias down to M5.
+
 5. Clock
 ========
 
-``clk`` enters on the west edge at the middle of the strip. A trunk of
-BUFx12f buffers runs 4 um above the north banks. It splits at the middle of
-the bank array and again between each pair of columns, so that every column
-tap lies 222.9 um of trunk from the split. A repeater halves each branch
-between the split and a pair, and three repeaters share the 414 um run from
-the clock pin to the split, so that no trunk buffer drives more than about
-104 um of wire. Each column tap drives the clock pins of its two banks, at
-the middle of their north edges, and the tree of the strip's registers and
-clock gates above that column. The ``clk`` registers west of the bank array
-join column 0.
-The tree is built only below the taps, behind the clock gates and on
-``reg_clk``, and its registers are balanced against the insertion delay
-that the banks' timing views give. The trunk's places are listed below.
+``clk`` enters on the west edge at the middle of the strip, and
+``reg_clk`` next to it. Each clock has one tree of BUFx12 buffers from its
+pin, built by the tree builder with a skew bound of 30 ps and with clock
+wires estimated on M5. Each bank's clock pin lies at the middle of its north
+edge. The builder reads each bank's insertion delay from the
+``max_clock_tree_path`` arcs of the bank's timing view (278 to 350 ps at SS
+and 153 to 190 ps at FF, by the clock's slew) and reaches the bank pins that much ahead of the top's registers,
+so that the registers of both levels line up. It balances the branches
+behind the 159 clock gates against the rest of the tree. ``reg_clk`` clocks
+the 82 registers of the register port's own side in the north-west corner
+of the strip.
 
-.. table:: Clock trunk (um)
+A trunk of the plan's own was built first (run T8): a line of BUFx12f
+buffers 4 um above the north banks, split at the middle of the array and
+between each pair of columns, with the tree builder working only below the
+four column taps and behind the clock gates. The builder then strung up to
+eleven single-fanout buffers under each tap to balance the gated branches
+against the banks, and the top's registers came 1,367 ps after the clock
+pin at SS. After repair the placed top missed setup by 190 ps (TNS 29.6 ns)
+and hold by 274 ps. The single tree of run T9 reached the registers in 689
+to 1,014 ps, and setup after repair missed by 55 ps before routing, so the
+trunk was dropped.
 
-   ======================== ======= ======
-   Buffer                   x       y
-   ======================== ======= ======
-   root, at the clock pin   4.000   300.16
-   entry repeaters          107.517 249.16
-                            211.034 249.16
-                            314.551 249.16
-   split                    418.068 249.16
-   west and east repeaters  343.764 249.16
-                            492.372 249.16
-   west and east pairs      269.460 249.16
-                            566.676 249.16
-   column taps 0 to 3       195.156 249.16
-                            343.764 249.16
-                            492.372 249.16
-                            640.980 249.16
-   ======================== ======= ======
-
-The places are the targets before legalization, which moves a buffer by at
-most one row. ``reg_clk`` has a tree of its own in the north-west corner of
-the strip, next to the register port.
+The clock pin stands 600 um from the farthest bank, and the banks' own
+tree adds 278 ps, so the top's registers see about 1 ns of insertion at
+SS. The port budgets count from the mean arrival, and with 5% of variation
+on each side the port paths lose about 100 ps to the length of the tree.
+Clock gates sit high in the tree, up to 330 ps before the mean arrival, so
+no port may reach a gate's enable directly (section 9).
 
 6. Timing constraints
 =====================
@@ -380,3 +392,30 @@ beside bank 1 (1,426 tracks), and in the strip (2,226 tracks). In run T7,
 251 of its 293 tracks lie in the lowest 30 um of the strip, above the banks'
 pins, in tiles of at most 38 tracks. Hold is repaired only after the clock
 tree.
+
+The routed runs are listed below, with the bank's views of the run named.
+Slack is the flow's own at the end of the repair on the routes, and the
+cells are the top's own without fill, taps and banks. Their causes and
+fixes are in ``runs/r10_top_clock_route.rst`` and
+``runs/r11_top_signoff.rst``.
+
+.. table:: Routed runs
+
+   ================================ ========= ========= ========= =========
+   Figure                           T9        T12       T13       T18
+   ================================ ========= ========= ========= =========
+   Bank views                       R2        R2        R3        R4
+   Global route overflow (tracks)   56        4         118       5
+   Detailed route violations        0         0         0         0
+   Setup WNS, SS (ps)               -18.8     met       met       met
+   Hold (ps)                        -1.4      +3.7      +3.2      +10.7
+   Slew and load lines broken       456       578       84        0
+   Cells                                      113,403   103,127   127,009
+   SLVT share                                 6.1%      4.5%      10.3%
+   ================================ ========= ========= ========= =========
+
+The first whole sign-off run V1, on T13, failed structure, crossings,
+electrical, hold at one scan input, and the static drop (5.16%), and was
+stopped in DRC. On T18 the checks run with ``--only`` are listed in
+``runs/r11_top_signoff.rst``.
+

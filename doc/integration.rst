@@ -14,8 +14,8 @@ every wide port on its long north edge and the register port, clocks,
 resets and scan on its west edge. It contains eight copies of the hardened
 bank partition ``occ_bank``, each with four ``fakeregfile_128x64`` and two
 ``fakeram7_64x256`` macros, 48 macros in all. Signals are routed up to M7.
-M8 and M9 carry the block's power mesh, which the chip's grid joins from
-above.
+M8 and M9 carry the block's power mesh, which the chip's supply bumps feed
+directly.
 
 2. Hand-off views
 =================
@@ -32,7 +32,7 @@ The views below are built by ``make`` for each revision. Revision A runs
    LEF                  abstract with pins on M5 and M7 and power pins on M9
    Liberty              timing views at the slow, typical and fast corners
    netlist              routed netlist with scan chains
-   SPEF                 extracted parasitics at each corner
+   SPEF                 extracted parasitics of the routed layout
    SDC                  constraints of the ``func`` and ``shift`` modes
    ==================== ==========================================================
 
@@ -78,6 +78,11 @@ the levels, 1.0% inside a bank and 1.5% above it. Macro power is assumed
 at 1.5 mW for each ``fakeregfile_128x64`` and 3 mW for each
 ``fakeram7_64x256``. The SRAM views are typical only, so every figure that
 rests on them is an estimate.
+
+The block's drop is signed off with bumps on a 40 um grid for each rail,
+VSS offset from VDD by half a pitch in both directions, each a 16 um pad
+over an M9 strap of its own net (top level implementation, section 4). A
+sparser bump grid raises the drop above the block's share.
 
 6. Test
 =======

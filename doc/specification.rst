@@ -341,10 +341,12 @@ the north bank instead of crossing it.
 7. Clocks
 =========
 
-``clk`` enters on the west edge. The top's trunk runs along the strip with
-equal wire length to every column, and each bank's clock pin lies at the
-middle of its north edge. The top's own registers are balanced to the
-banks' insertion delay, taken from the banks' timing views. ``reg_clk``
+``clk`` enters on the west edge, and each bank's clock pin lies at the
+middle of its north edge. One tree from the pin serves the top's registers
+and the banks' clock pins, and the top's own registers are balanced to the
+banks' insertion delay, taken from the banks' timing views. A trunk of
+equal length to every column was tried first and left the registers 1.4 ns
+after the pin (top level implementation, section 5). ``reg_clk``
 clocks only the register port's own side, in the west margin. SRAM clock
 pins are on the register tree of their bank.
 

@@ -3,15 +3,15 @@ occ_bank,bench_commit_interval_cycles,9
 occ_bank,bench_commit_interval_under_mrq_stall_cycles,9
 occ_bank,bench_cycles,4295
 occ_bank,bench_single_bank_commit_interval_cycles,39.05
-occ_bank,cell_area_um2,5417.34
+occ_bank,cell_area_um2,5455.41
 occ_bank,core_area_um2,15407
 occ_bank,die_area_um2,15950.1
 occ_bank,excepted_endpoints,0
 occ_bank,exceptions,2
-occ_bank,hold_slack_ns,0.008288
+occ_bank,hold_slack_ns,0.006859
 occ_bank,period_ns,1
-occ_bank,power_mw,48.0072
-occ_bank,setup_slack_ns,0.051072
-occ_bank,synth_cells,22881
+occ_bank,power_mw,48.2161
+occ_bank,setup_slack_ns,0.042373
+occ_bank,synth_cells,22914
 occ_bank,timed_endpoints,39282
-occ_bank,wire_length_um,312184
+occ_bank,wire_length_um,304228
