@@ -13,7 +13,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a concrete
 case. The table gives the case, its severity, the change made to the plan
 or the reason for none, and the test or run that covers it. A second
-reading of the plan added the findings numbered S1 to S3. A covering test
+reading of the plan added the findings numbered S1 to S3, and a reading of
+the changes made during implementation (the clock tree, the south margin,
+the drain stages, the bank's output loads and the supply mesh) added C1
+and C2; it found no fault in the drain stages. A covering test
 or run that does not exist yet is marked open.
 
 2. Findings
@@ -82,17 +85,27 @@ The findings and their resolution are listed below.
         stripe in the second cycle finds it neither held             state together.
         nor draining, reads the old version and commits on
         it.
-   S2   One-line write batches to one stripe, back to      major an  An operation that finds its stripe held by     bench run ``contention`` (sustained
-        back: each batch that finds the stripe held votes            other batch votes no and installs no       si  ngle-stripe stream with repeated
-        no but still installs its lock, so the next one is           lock, and returns the reserved lock credit.    commits); bank pipeline model
+   S2   One-line write batches to one stripe, back to      major     An operation that finds its stripe held by an  bench run ``contention`` (sustained
+        back: each batch that finds the stripe held votes            other batch votes no and installs no lock, and single-stripe stream with repeated
+        no but still installs its lock, so the next one is           returns the reserved lock credit.              commits); bank pipeline model
         refused by a batch that will itself abort, and
         nothing commits while the stream lasts.
-   S3   A read waiting for a drain watches ``mwr_``; the   major re  The bank sends a release to the response unit  bench run ``reads`` (read racing a
+   S3   A read waiting for a drain watches ``mwr_``; the   major     The bank sends a release to the response unit  bench run ``reads`` (read racing a
         acceptance reaches the bank two cycles later, so a           for each accepted line, after the result of    drain); message model
-        lookup just after the acceptance still reports               any lookup that saw the stripe draining; the
-        draining, and the response unit waits for an                 response unit counts leases and never watches
-        acceptance that has gone by, blocking every later            ``mwr_``.
+        lookup just after the acceptance still reports               any lookup that saw the stripe draining, and
+        draining, and the response unit waits for an                 the response unit counts releases and never
+        acceptance that has gone by, blocking every later            watches ``mwr_``.
         read.
+   C1   Each bank's M7 straps end at its outline. On a     major     Open. Extend the straps into the row channel   static drop check of the top (open)
+        north bank the VDD straps run 14.4 um past their             to the next M8 strap of their net, or put M8
+        last M8 crossing; at 58.5 uA/um of bank current              straps at the bank edges.
+        that end drops about 4.5 mV (0.64%), and a mesh
+        model with the bank current spread over its M6
+        pins reaches the whole 1.5% share.
+   C2   The partition budget kept 190 ps outside, but the  minor     Budget restated with both terms, about 10 ps   flat timing run FL1 (setup +16.9 ps at
+        last piece into a south bank is 130 um with no               spare (bank implementation datasheet, 6.2).    SS across the edge)
+        buffer (153 ps, not 74) and the 1 ns tree costs
+        port paths about 100 ps of variation.
    ==== ================================================== ========= ============================================== ========================================
 
 The strip of R1 was later re-derived from the demand measured after the

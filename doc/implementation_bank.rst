@@ -267,8 +267,14 @@ Measured parts of run P1 (slow corner) give it as below.
    ================================================ ===========
 
 A buffered piece of about 83 um was measured on an output of P1 (a BUFx3
-driving 22.6 fF: 74 ps, with 42 ps of wire). The outside keeps about 190 ps
-to spare and the inside 48 ps.
+driving 22.6 fF: 74 ps, with 42 ps of wire). The estimate leaves out two
+things that the routed top shows. The last piece into a south bank is
+about 130 um with no buffer, since no cell fits over the north bank or in
+the channel, which scales the measured piece to about 153 ps. The top's
+clock tree is about 1 ns long at SS, and 5% of variation on each side
+takes about 100 ps from a port path. The outside then keeps about 10 ps to
+spare, as flat timing of the routed levels agrees (setup +16.9 ps at SS in
+run FL1), and the inside 48 ps.
 
 6.3 Placed timing
 -----------------

@@ -136,7 +136,10 @@ off by the top. Eight rows (2.16 um) of margin under the south row give the
 router access to these pins from below. The margin first held rows for the
 tie cells, but in run T11 (section 9) it drew 4,487 repair buffers of the
 south banks' outputs, whose pins lie nearer to it than to the strip, and
-global route overflowed there by 439 tracks. It holds no cells since.
+global route overflowed there by 439 tracks. Fed from the strip instead,
+the ties' nets ran 300 um and broke the slew limit. The margin is now an
+exclusive region that holds only its taps and 280 tie cells, one for every
+eight drain input pins of a south bank, kept from the repairs.
 
 The lowest 20 um of the strip, where the north banks' pins enter it, is a
 soft placement blockage: global placement keeps cells out, and
@@ -205,7 +208,7 @@ horizontal tracks. The straps are listed below.
    Layer   Direction    Width     Pitch      Where
    ======= ============ ========= ========== ==================================
    M1, M2  horizontal   0.018 um  0.27 um    cell rails
-   M5      vertical     0.120 um  10.80 um   outside the banks
+   M5      vertical     0.504 um  10.80 um   outside the banks
    M7      vertical     0.544 um  13.60 um   over each bank
    M8      horizontal   2.000 um  20.00 um   whole die
    M9      vertical     2.000 um  10.00 um   whole die, supply pins

@@ -347,7 +347,8 @@ and the banks' clock pins, and the top's own registers are balanced to the
 banks' insertion delay, taken from the banks' timing views. A trunk of
 equal length to every column was tried first and left the registers 1.4 ns
 after the pin (top level implementation, section 5). ``reg_clk``
-clocks only the register port's own side, in the west margin. SRAM clock
+clocks only the register port's own side, in the north-west corner of the
+strip. SRAM clock
 pins are on the register tree of their bank.
 
 8. Power
