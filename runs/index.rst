@@ -14,32 +14,60 @@ describe; R2 and F2 match commit ``9f40d07``. Slack is at the slow corner
 in the ``func`` mode, in ps, and hold is at the worst corner. Cells are the
 level's own standard cells, and area is the cell area without macros.
 Overflow and DRC count are left blank for runs that stopped before global
-or detailed routing.
+or detailed routing. T8 ran the trunk of ``b9a8fab`` with early stage
+scripts, and its figures are those after the tree's repair. T14 to T17 ran
+on intermediate states of the scripts that ``1ad42c3`` holds
+(``r11_top_signoff.rst``). A flow figure of "met" means no negative slack
+by the flow's own timing. V1 was stopped in DRC, so it wrote no report and
+its figures are those that it printed. V2 ran twenty checks with
+``--only`` on the layout of T18, without DRC, LVS, gate-level simulation,
+mutants and goals. Bench run B1 (RTL of ``8f40ee9``, ``--only bench``)
+and the flat timing run FL1 (layouts T18 and R4) are not layout runs and
+have no row. V3 ran ``--only power,ir`` on T19.
 
 .. table:: Runs
 
-   === ======= ============= ========= ===== ==== ===== ======== === ====== ==========
-   Run Commit  Level         Stage     WNS   TNS  Hold  Overflow DRC Cells  Area (um2)
-   === ======= ============= ========= ===== ==== ===== ======== === ====== ==========
-   S1  454d1f4 occ_bank      synthesis +5    0                       22,887 4,064.8
-   P1  454d1f4 occ_bank      placement +48.3 0                       26,177
-   G1  bef195e occ_bank      global rt +57.1 0    +10.0 1 edge              5,643
-   G2  bef195e occ_bank      global rt +36.4 0    +10.1 3 edges             5,483
-   G3  bef195e occ_bank      global rt +23.5 0    +10.2 1 edge              5,417
-   G4  bef195e occ_bank      global rt +24.7 0    +11.0 0                   5,445
-   R1  bef195e occ_bank      GDS       +32.2 0    +4.1  0        0   31,503 5,445.2
-   F1  bef195e occ_bank      sign-off  +51.5 0    +5.0  0        0   31,503 5,445.2
-   R2  9f40d07 occ_bank      GDS       +48.3 0    +9.5  0        0   31,028 5,417.3
-   F2  9f40d07 occ_bank      sign-off  +51.1 0    +8.3  0        0   31,028 5,417.3
-   F3  88dd894 occ_bank      sign-off  +51.1 0    +8.3  0        0   31,028 5,417.3
-   T1  07c325a occ_validator synthesis -7                            57,142 9,537.6
-   T2  0b74573 occ_validator synthesis +3                            41,664
-   T3  5e52e4e occ_validator synthesis -18                           41,610 8,338.3
-   T4  b9a8fab occ_validator placement -2.2  -2.2 +20.0 3,763        75,450 12,760.5
-   T5  b9a8fab occ_validator placement +44.9 0    +7.3  36,741       76,206 13,142.0
-   T6  b9a8fab occ_validator placement +37.6 0    +22.4 32           74,857 13,028.4
-   T7  5e52e4e occ_validator placement +49.4 0    +22.5 293          74,450 13,045.4
-   === ======= ============= ========= ===== ==== ===== ======== === ====== ==========
+   === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
+   Run Commit  Level         Stage      WNS   TNS     Hold  Overflow DRC Cells   Area (um2)
+   === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
+   S1  454d1f4 occ_bank      synthesis  +5    0                          22,887  4,064.8
+   P1  454d1f4 occ_bank      placement  +48.3 0                          26,177
+   G1  bef195e occ_bank      global rt  +57.1 0       +10.0 1 edge               5,643
+   G2  bef195e occ_bank      global rt  +36.4 0       +10.1 3 edges              5,483
+   G3  bef195e occ_bank      global rt  +23.5 0       +10.2 1 edge               5,417
+   G4  bef195e occ_bank      global rt  +24.7 0       +11.0 0                    5,445
+   R1  bef195e occ_bank      GDS        +32.2 0       +4.1  0        0   31,503  5,445.2
+   F1  bef195e occ_bank      sign-off   +51.5 0       +5.0  0        0   31,503  5,445.2
+   R2  9f40d07 occ_bank      GDS        +48.3 0       +9.5  0        0   31,028  5,417.3
+   F2  9f40d07 occ_bank      sign-off   +51.1 0       +8.3  0        0   31,028  5,417.3
+   F3  88dd894 occ_bank      sign-off   +51.1 0       +8.3  0        0   31,028  5,417.3
+   T1  07c325a occ_validator synthesis  -7                               57,142  9,537.6
+   T2  0b74573 occ_validator synthesis  +3                               41,664
+   T3  5e52e4e occ_validator synthesis  -18                              41,610  8,338.3
+   T4  b9a8fab occ_validator placement  -2.2  -2.2    +20.0 3,763        75,450  12,760.5
+   T5  b9a8fab occ_validator placement  +44.9 0       +7.3  36,741       76,206  13,142.0
+   T6  b9a8fab occ_validator placement  +37.6 0       +22.4 32           74,857  13,028.4
+   T7  5e52e4e occ_validator placement  +49.4 0       +22.5 293          74,450  13,045.4
+   T8  b9a8fab occ_validator clock tree -190  -29,606 -274
+   T9  27bf943 occ_validator GDS        -18.8 -574    -1.4  56       0
+   T10 27bf943 occ_validator GDS        -21.8 -2,519  +11.3 2        0
+   T11 8f40ee9 occ_validator global rt  -138  -221    -25.7 439
+   T12 f27d11b occ_validator GDS        0     0       +3.7  4        0   113,403 16,922.0
+   R3  8750f0e occ_bank      GDS        met   0       +11.0 0        0
+   F4  8750f0e occ_bank      sign-off   +27.3 0       +9.6  0        0   32,633  5,522.7
+   T13 8750f0e occ_validator GDS        met   0       +3.2  118      0   103,127 15,920.3
+   V1  8750f0e occ_validator sign-off   met           -0.9           n/a
+   R4  1ad42c3 occ_bank      GDS        met   0       +8.2  0        0
+   T14 1ad42c3 occ_validator GDS        met   0       +3.3  6        0   105,460 16,049.7
+   T15 1ad42c3 occ_validator GDS        met   0       +8.1  2        0   126,844 18,048.9
+   T16 1ad42c3 occ_validator GDS        met   0       +12.1 2        0   123,695 17,651.0
+   T17 1ad42c3 occ_validator GDS        met   0       +10.7 5        0   127,009 17,855.7
+   T18 6169c3c occ_validator GDS        met   0       +10.7 5        0   127,009 17,855.7
+   V2  6169c3c occ_validator sign-off   met   0       met   5
+   F5  1ad42c3 occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   T19 a76d73e occ_validator GDS        met   0       +13.1 25       0   130,659 18,172.7
+   V3  a76d73e occ_validator sign-off
+   === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
 
@@ -60,3 +88,7 @@ The records:
   answered the survivors.
 * ``r09_bank_signed_off.rst``: the bank's whole sign-off run with the
   current bench, SIGNOFF PASS.
+* ``r10_top_clock_route.rst``: the top's clock tree, routing and repair on
+  the routes, and the load on the south banks' outputs.
+* ``r11_top_signoff.rst``: the bank's sign-off run F4, the top's first
+  whole sign-off run V1, and the fixes of its misses in T14 to T18.
