@@ -71,6 +71,9 @@ export HOLD_SLACK_MARGIN  = 4
 
 # ---- Global and detailed route ---------------------------------------------
 export POST_GLOBAL_ROUTE_TCL = $(OCC_FLOW_DIR)/global_route.tcl
+# In T19 the overflow still fell at the stock 30 rounds (106 tracks) and
+# 25 were left on scattered single edges, so the router gets more rounds.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_DETAIL_ROUTE_TCL = $(OCC_FLOW_DIR)/detail_route.tcl
 
 # ---- Repair on the routes --------------------------------------------------
