@@ -210,8 +210,10 @@ horizontal tracks. The straps are listed below.
    M1, M2  horizontal   0.018 um  0.27 um    cell rails
    M5      vertical     0.504 um  10.80 um   outside the banks
    M7      vertical     0.544 um  13.60 um   over each bank
-   M8      horizontal   2.000 um  20.00 um   whole die
-   M9      vertical     2.000 um  10.00 um   whole die, supply pins
+   M7      vertical     0.544 um  group of 4 over each bank's center line
+   M8      horizontal   2.000 um  20.00 um   outside the banks
+   M8      horizontal   2.000 um  6.08 um    over each bank
+   M9      vertical     2.000 um  6.00 um    whole die, supply pins
    ======= ============ ========= ========== ==================================
 
 Each pitch holds one VDD and one VSS strap. Vias from M6 to M7 and from M7
@@ -226,11 +228,21 @@ stand on a 40 um grid for each rail, the VSS grid offset by half a pitch
 from the VDD grid, each bump a 16 um pad over an M9 strap of its own net.
 ``flow/occ_validator/bumps.py`` places them on the routed top's M9 straps
 and writes the feed points, three a pad, to
-``signoff/occ_validator.bumps.toml``. With 1.6 um straps every 20 um on M8
-and M9 the drop was 5.2% (run T13, ``runs/r11_top_signoff.rst``), so M8
-and M9 now carry 2 um straps, the widest that the rules allow, and M9 has
-one for each net every 10 um. M8 keeps its pitch, because each of its
-straps brings a row of stacked vias down to M5.
+``signoff/occ_validator.bumps.toml``, which is written again whenever the
+M9 straps move.
+
+Sign-off takes each bank's current, 69 mA, at the middle of each of the
+bank's 21 M6 straps of a net. With M7 straps every 13.6 um that current ran
+up to 4.4 um along a 0.288 um M6 strap and then up to 10 um along M7 to
+the next M8 strap, and the bank nodes dropped 4.49% (run T19,
+``runs/r12_top_grid.rst``). A group of four M7 straps (VDD, VSS, VDD, VSS,
+0.2 um apart) therefore stands over each bank's center line, and M8, which
+carries no signals at the top, has a strap for each net every 6.08 um over
+the banks, 1.04 um apart. M9 carries a strap for each net every 6 um, at
+the 1 um spacing that wide M9 needs. In the strip M8 keeps its 20 um
+pitch, because each of its straps brings a row of stacked vias down to M5,
+and its offset puts a VSS strap over the strip's lowest rows, next to the
+north banks, where the repeaters had drawn their current 15 um along M5.
 
 5. Clock
 ========

@@ -23,7 +23,8 @@ its figures are those that it printed. V2 ran twenty checks with
 ``--only`` on the layout of T18, without DRC, LVS, gate-level simulation,
 mutants and goals. Bench run B1 (RTL of ``8f40ee9``, ``--only bench``)
 and the flat timing run FL1 (layouts T18 and R4) are not layout runs and
-have no row. V3 ran ``--only power,ir`` on T19.
+have no row, nor has FL2 (layouts T20 and R4). V3 ran ``--only power,ir``
+on T19. V4 is the top's first whole sign-off run that ended.
 
 .. table:: Runs
 
@@ -67,6 +68,8 @@ have no row. V3 ran ``--only power,ir`` on T19.
    F5  1ad42c3 occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
    T19 a76d73e occ_validator GDS        met   0       +13.1 25       0   130,659 18,172.7
    V3  a76d73e occ_validator sign-off
+   T20 cb8a835 occ_validator GDS        met   0       +13.1 19       0   129,527 18,114.4
+   V4  cb8a835 occ_validator sign-off   +30.5 0       +13.6 19       0   129,527 18,114.4
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -92,3 +95,5 @@ The records:
   the routes, and the load on the south banks' outputs.
 * ``r11_top_signoff.rst``: the bank's sign-off run F4, the top's first
   whole sign-off run V1, and the fixes of its misses in T14 to T18.
+* ``r12_top_grid.rst``: the top's grid for the banks' drop (T20), and the
+  whole sign-off run V4.
