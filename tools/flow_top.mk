@@ -58,7 +58,8 @@ TOP_CTS_INPUTS     := $(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(BANK_LIB_FAST) $(T
 	$(TOP_FLOW)/plan.tcl $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/post_cts.tcl
 TOP_GRT_INPUTS     := $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl
 TOP_DRT_INPUTS     := $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/detail_route.tcl
-TOP_ECO_INPUTS     := $(TOP_RESULTS)/5_route_routed.odb $(TOP_SDC) $(TOP_FLOW)/config.mk flow/common/eco.tcl
+TOP_ECO_INPUTS     := $(TOP_RESULTS)/5_route_routed.odb $(TOP_SDC) $(TOP_FLOW)/config.mk flow/common/eco.tcl \
+	$(TOP_FLOW)/eco_slew.tcl
 TOP_FINAL_INPUTS   := $(TOP_RESULTS)/5_route.odb $(BANK_GDS) $(TOP_FLOW)/config.mk \
 	$(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/final.tcl
 
@@ -131,11 +132,14 @@ $(TOP_RESULTS)/5_route_routed.odb: $(TOP_STAMPS)/drt.sum
 	mv $(TOP_RESULTS)/5_route.odb $@
 
 # The routed database stays as the router left it, and the repair on it
-# writes the database that the final stage reads.
+# writes the database that the final stage reads. A second pass mends the
+# slew at bank inputs that the repair could not reach with a repeater.
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sum
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_slew.tcl) RUN_LOG_NAME_STEM=5_5_eco_slew \
+	  || { rm -f $@; exit 1; }
 
 $(TOP_FINAL)/$(TOP_NAME).def: $(TOP_STAMPS)/final.sum
 	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_*
