@@ -18,17 +18,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rows of cuts for the same reason.
 # M8 and M9 carry the eight banks' current to the bumps. M9 has a 2 um
 # strap, the widest allowed, for each net every 6 um, at the 1 um spacing
-# that wide M9 needs; with one every 10 um the drop was 4.5% (run T19). M8
-# keeps a 20 um pitch in the strip, since each M8 strap brings a row of
-# stacked vias down to M5 that M6 and M7 wires must pass around. Its offset
-# puts a VSS strap over the strip's lowest rows, whose repeaters drew their
+# that wide M9 needs; with one every 10 um the drop was 4.5% (run T19).
+# In the strip, M8 has a strap for each net every 10 um. The spine's data
+# registers draw up to 4 W/mm2 in a band across the strip, and with a strap
+# every 20 um their current ran up to 10 um along M5 and through one via
+# stack for each 216 um2: those cells fell 1.84% below VDD with every M8 and
+# M9 crossing taken as a bump (run T20). On a copy of T20 with the straps
+# doubled, sign-off's drop analysis read 1.08%. Each strap brings a row of
+# stacked vias down to M5 that M6 and M7 wires pass around. The offset puts
+# a VSS strap over the strip's lowest rows, whose repeaters drew their
 # current 15 um along M5 from the next strap (T19).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.504 -spacing 0.216 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 8.000 -pitch 20.00 -offset 7.500
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 7.500
 add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 3.000
 
 add_pdn_connect -grid top -layers {M1 M2}
