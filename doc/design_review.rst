@@ -96,7 +96,7 @@ The findings and their resolution are listed below.
         draining, and the response unit waits for an                 the response unit counts releases and never
         acceptance that has gone by, blocking every later            watches ``mwr_``.
         read.
-   C1   Each bank's M7 straps end at its outline. On a     major     M8 straps over the banks every 6.08 um for     static drop check of the top (open)  
+   C1   Each bank's M7 straps end at its outline. On a     major     M8 straps over the banks every 6.08 um for     static drop check of the top: V5 pass 
         north bank the VDD straps run 14.4 um past their             each net, so that no M7 strap end is more
         last M8 crossing; at 58.5 uA/um of bank current              than 3 um from an M8 strap of its net (T20).
         that end drops about 4.5 mV (0.64%), and a mesh

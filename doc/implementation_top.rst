@@ -211,7 +211,7 @@ horizontal tracks. The straps are listed below.
    M5      vertical     0.504 um  10.80 um   outside the banks
    M7      vertical     0.544 um  13.60 um   over each bank
    M7      vertical     0.544 um  group of 4 over each bank's center line
-   M8      horizontal   2.000 um  20.00 um   outside the banks
+   M8      horizontal   2.000 um  10.00 um   outside the banks
    M8      horizontal   2.000 um  6.08 um    over each bank
    M9      vertical     2.000 um  6.00 um    whole die, supply pins
    ======= ============ ========= ========== ==================================
@@ -227,9 +227,10 @@ Sign-off feeds the mesh at the chip's supply bumps, which are assumed to
 stand on a 40 um grid for each rail, the VSS grid offset by half a pitch
 from the VDD grid, each bump a 16 um pad over an M9 strap of its own net.
 ``flow/occ_validator/bumps.py`` places them on the routed top's M9 straps
-and writes the feed points, three a pad, to
-``signoff/occ_validator.bumps.toml``, which is written again whenever the
-M9 straps move.
+and writes the feed points to ``signoff/occ_validator.bumps.toml``, which
+is written again whenever the M9 straps move. A pad feeds every M9 strap of
+its net that lies wholly under it (three at the 6 um pitch), in 2 um boxes
+along its 16 um, as the pad's vias would.
 
 Sign-off takes each bank's current, 69 mA, at the middle of each of the
 bank's 21 M6 straps of a net. With M7 straps every 13.6 um that current ran
@@ -239,10 +240,16 @@ the next M8 strap, and the bank nodes dropped 4.49% (run T19,
 0.2 um apart) therefore stands over each bank's center line, and M8, which
 carries no signals at the top, has a strap for each net every 6.08 um over
 the banks, 1.04 um apart. M9 carries a strap for each net every 6 um, at
-the 1 um spacing that wide M9 needs. In the strip M8 keeps its 20 um
-pitch, because each of its straps brings a row of stacked vias down to M5,
-and its offset puts a VSS strap over the strip's lowest rows, next to the
-north banks, where the repeaters had drawn their current 15 um along M5.
+the 1 um spacing that wide M9 needs. In the strip M8 has a strap for each
+net every 10 um, 3 um apart. The spine's data registers draw 3 to 4 W/mm2
+in a band across the strip, and with M8 every 20 um their current ran up
+to 14 um along M5 and 0.48 mA through each stack of vias to M8: the strip's
+cells dropped 2.10% on their own (run V4), 1.84% with every M8 and M9
+crossing fed as if it were a bump, and 1.08% on a copy with the straps
+doubled (``runs/r13_top_strip_grid.rst``). Each strap brings a row of
+stacked vias down to M5 that M6 and M7 wires pass around. The offset puts
+a VSS strap over the strip's lowest rows, next to the north banks, where
+the repeaters had drawn their current 15 um along M5.
 
 5. Clock
 ========
@@ -411,26 +418,34 @@ tree.
 The routed runs are listed below, with the bank's views of the run named.
 Slack is the flow's own at the end of the repair on the routes, and the
 cells are the top's own without fill, taps and banks. Their causes and
-fixes are in ``runs/r10_top_clock_route.rst`` and
-``runs/r11_top_signoff.rst``.
+fixes are in ``runs/r10_top_clock_route.rst``,
+``runs/r11_top_signoff.rst`` and ``runs/r13_top_strip_grid.rst``.
 
 .. table:: Routed runs
 
-   ================================ ========= ========= ========= =========
-   Figure                           T9        T12       T13       T18
-   ================================ ========= ========= ========= =========
-   Bank views                       R2        R2        R3        R4
-   Global route overflow (tracks)   56        4         118       5
-   Detailed route violations        0         0         0         0
-   Setup WNS, SS (ps)               -18.8     met       met       met
-   Hold (ps)                        -1.4      +3.7      +3.2      +10.7
-   Slew and load lines broken       456       578       84        0
-   Cells                                      113,403   103,127   127,009
-   SLVT share                                 6.1%      4.5%      10.3%
-   ================================ ========= ========= ========= =========
+   ================================ ========= ========= ========= ========= =========
+   Figure                           T9        T12       T13       T18       T21
+   ================================ ========= ========= ========= ========= =========
+   Bank views                       R2        R2        R3        R4        R4
+   Global route overflow (tracks)   56        4         118       5         22
+   Detailed route violations        0         0         0         0         0
+   Setup WNS, SS (ps)               -18.8     met       met       met       met
+   Hold (ps)                        -1.4      +3.7      +3.2      +10.7     +14.7
+   Slew and load lines broken       456       578       84        0         0
+   Cells                                      113,403   103,127   127,009   124,747
+   SLVT share                                 6.1%      4.5%      10.3%     9.5%
+   ================================ ========= ========= ========= ========= =========
 
 The first whole sign-off run V1, on T13, failed structure, crossings,
 electrical, hold at one scan input, and the static drop (5.16%), and was
 stopped in DRC. On T18 the checks run with ``--only`` are listed in
 ``runs/r11_top_signoff.rst``.
+
+After the stock repair on the routes, a second pass
+(``flow/occ_validator/eco_slew.tcl``) takes every bank input within 5% of
+its slew limit or over it. A south bank's input is reached along the
+channels between the banks, where no repeater can stand, so the pass
+gives a buffer driver the 16-finger buffer of its threshold voltage (the
+24-finger one in a second round) and routes the net again from the
+global route up. The whole sign-off run V5 on T21 ended in SIGNOFF PASS.
 

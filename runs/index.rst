@@ -24,7 +24,11 @@ its figures are those that it printed. V2 ran twenty checks with
 mutants and goals. Bench run B1 (RTL of ``8f40ee9``, ``--only bench``)
 and the flat timing run FL1 (layouts T18 and R4) are not layout runs and
 have no row, nor has FL2 (layouts T20 and R4). V3 ran ``--only power,ir``
-on T19. V4 is the top's first whole sign-off run that ended.
+on T19. V4 is the top's first whole sign-off run that ended. B6 is the
+bank's whole run on its GDS file as streamed again from R4 (the bank's
+inputs in ``a0d447a`` are those of ``1ad42c3``), and V5 the
+top's whole run after it, the first to end in SIGNOFF PASS; FL3 (T21 and
+R4) is a flat timing run and has no row.
 
 .. table:: Runs
 
@@ -70,6 +74,9 @@ on T19. V4 is the top's first whole sign-off run that ended.
    V3  a76d73e occ_validator sign-off
    T20 cb8a835 occ_validator GDS        met   0       +13.1 19       0   129,527 18,114.4
    V4  cb8a835 occ_validator sign-off   +30.5 0       +13.6 19       0   129,527 18,114.4
+   B6  a0d447a occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   T21 24e97b9 occ_validator GDS        met   0       +14.7 22       0   124,747 17,745.1
+   V5  24e97b9 occ_validator sign-off   +44.0 0       +14.3 22       0   124,747 17,745.1
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -97,3 +104,6 @@ The records:
   whole sign-off run V1, and the fixes of its misses in T14 to T18.
 * ``r12_top_grid.rst``: the top's grid for the banks' drop (T20), and the
   whole sign-off run V4.
+* ``r13_top_strip_grid.rst``: the bank's run B6 on its current GDS, the
+  strip's drop and the banks' input slew (T21), and the whole sign-off run
+  V5, SIGNOFF PASS.
