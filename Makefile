@@ -21,8 +21,9 @@ PYTHON  ?= python3
 
 .PHONY: all test ci model bench bumps fourstate early check-floorplan check-targets check-cases signoff clean
 
-# The bank's views come out of one step together with its abstract.
-$(BANK_LIB_SLOW): $(BANK_LEF) ;
+# The bank's timing views and its GDS copy come out of one step together
+# with its abstract.
+$(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS): $(BANK_LEF) ;
 
 # Every result that the checkout can rebuild: both levels to GDS, the
 # bank's final netlist proved equal to its RTL, the pictures and the views
