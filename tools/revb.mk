@@ -108,6 +108,7 @@ $(BANKB_VIEWS)/$(BANK_TOP).lef: $(BANKB_FINAL)/$(BANK_TOP).gds flow/occ_bank/abs
 TOPB_BUILD   = $(REVB_BUILD)/occ_validator
 TOPB_RESULTS = $(TOP_BUILD)/results/asap7/$(TOP_NAME)/revb
 TOPB_FINAL   = $(TOPB_BUILD)/final
+TOPB_VIEWS   = $(TOPB_BUILD)/views
 TOPB_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) FLOW_VARIANT=revb \
@@ -119,7 +120,7 @@ TOPB_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TIMING_SDC=$(abspath $(REVB_SDC)/occ_validator_func.sdc) \
 	ECO_SDC=$(abspath $(REVB_SDC)/occ_validator_func.sdc)
 
-revb-top: $(TOPB_FINAL)/$(TOP_NAME).gds $(TOPB_FINAL)/$(TOP_NAME).png
+revb-top: $(TOPB_FINAL)/$(TOP_NAME).gds $(TOPB_FINAL)/$(TOP_NAME).png $(TOPB_VIEWS)/$(TOP_NAME).lef
 
 $(TOPB_BUILD)/eco.stamp: $(TOP_RESULTS)/5_route.odb $(BANKB_VIEWS)/$(BANK_TOP).lef flow-always
 	$(call stage_stamp,top,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
@@ -152,6 +153,48 @@ $(TOPB_FINAL)/$(TOP_NAME).png: $(TOPB_FINAL)/$(TOP_NAME).def $(TOP_FLOW)/picture
 	QT_QPA_PLATFORM=offscreen $(TOPB_ORFS) OPENROAD_EXE=$(OPENROAD) run \
 		RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
+
+# Views for chip integration, as for revision A: one corner a session, from
+# the revision B constraints without driving cells, with the bank's
+# revision B views.
+$(TOPB_VIEWS)/$(TOP_NAME).lef: $(TOPB_FINAL)/$(TOP_NAME).gds $(TOP_FLOW)/abstract.tcl
+	rm -rf $(TOPB_VIEWS)
+	mkdir -p $(TOPB_VIEWS)
+	sed '/set_driving_cell/d' $(REVB_SDC)/occ_validator_func.sdc > $(TOPB_VIEWS)/view.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow)    libs="$(TOP_CELL_LIBS) $(BANKB_VIEWS)/occ_bank_slow.lib" ;; \
+	    typical) libs="$(subst _SS_,_TT_,$(TOP_CELL_LIBS)) $(BANKB_VIEWS)/occ_bank_typical.lib" ;; \
+	    fast)    libs="$(subst _SS_,_FF_,$(TOP_CELL_LIBS)) $(BANKB_VIEWS)/occ_bank_fast.lib" ;; \
+	  esac; \
+	  env VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(TOPB_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(TOPB_FINAL)/$(TOP_NAME).spef VIEW_SDC=$(TOPB_VIEWS)/view.sdc \
+	  VIEW_LIB=$(TOPB_VIEWS)/$(TOP_NAME)_$$corner.lib \
+	  $$( [ $$corner = slow ] && echo VIEW_LEF=$@.new ) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYPNR) -exit -threads $(TOP_THREADS) $(TOP_FLOW)/abstract.tcl \
+	    > $(TOPB_VIEWS)/$$corner.log 2>&1 || { tail $(TOPB_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	mv $@.new $@
+
+# ---- Hand-off --------------------------------------------------------------
+# GDS, LEF, Liberty at three corners, netlist, SPEF and the functional
+# constraints of revision B for each level; scan shift constraints are
+# revision A's.
+HANDOFF_B = build/handoff_revb
+
+.PHONY: handoff-revb
+handoff-revb: $(BANKB_VIEWS)/$(BANK_TOP).lef $(TOPB_VIEWS)/$(TOP_NAME).lef
+	rm -rf $(HANDOFF_B)
+	mkdir -p $(HANDOFF_B)/occ_bank $(HANDOFF_B)/occ_validator
+	cp $(BANKB_FINAL)/occ_bank.gds $(BANKB_VIEWS)/occ_bank.lef $(BANKB_VIEWS)/occ_bank_*.lib $(HANDOFF_B)/occ_bank/
+	cp $(BANKB_FINAL)/6_final.spef $(HANDOFF_B)/occ_bank/occ_bank.spef
+	cp $(BANKB_FINAL)/6_final.v $(HANDOFF_B)/occ_bank/occ_bank.v
+	cp $(REVB_SDC)/occ_bank_func.sdc constraints/occ_bank_shift.sdc constraints/occ_bank_common.tcl \
+	   $(HANDOFF_B)/occ_bank/
+	cp $(TOPB_FINAL)/occ_validator.gds $(TOPB_FINAL)/occ_validator.spef $(TOPB_FINAL)/occ_validator.v \
+	   $(TOPB_VIEWS)/occ_validator.lef $(TOPB_VIEWS)/occ_validator_*.lib $(HANDOFF_B)/occ_validator/
+	cp $(REVB_SDC)/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF_B)/occ_validator/
+	cd $(HANDOFF_B) && sha256sum */* > SHA256SUMS
 
 # ---- Sign-off ----------------------------------------------------------------
 # Each level's revision B configuration, the bank first.
