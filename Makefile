@@ -11,6 +11,7 @@ include tools/flow_top.mk
 include tools/scan_sim.mk
 include tools/fourstate.mk
 include tools/flat.mk
+include tools/revb.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
@@ -29,7 +30,7 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS): $(BANK_LEF) ;
 # bank's final netlist proved equal to its RTL, the pictures and the views
 # that chip integration takes.
 all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture \
-     top-gds top-final-picture handoff
+     top-gds top-final-picture handoff revb handoff-revb
 
 # ---- Hand-off views ----------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
@@ -96,7 +97,8 @@ ci: bench fourstate place-occ_bank eqcheck-occ_bank early check-floorplan
 
 # ---- Sign-off of every level ---------------------------------------------------
 # The bank's whole run comes first, since the top's run asks for it. The
-# project's own checks follow on the final netlists.
+# project's own checks follow on the final netlists, then revision B's runs,
+# the bank's first.
 signoff: all
 	$(SIGNOFF) run signoff/occ_bank.toml
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
@@ -106,7 +108,8 @@ signoff: all
 	$(MAKE) four-state four-state-netlist four-state-fail-case
 	$(MAKE) flat-timing flat-timing-fail-case
 	$(PYTHON) checks/targets_check.py
+	$(MAKE) revb-signoff
 
 clean:
 	rm -rf build/occ_bank build/occ_validator build/ci build/synth build/handoff build/scan \
-	       build/fourstate build/flat build/targets
+	       build/fourstate build/flat build/targets build/revb build/handoff_revb
