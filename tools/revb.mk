@@ -14,7 +14,7 @@ REVB_SDC   = $(REVB_BUILD)/constraints
 REVB_PATCH = eco/revb/clock_period.patch
 REVB_ECO   = tools/hooks/revb_eco.tcl
 
-.PHONY: revb revb-constraints revb-bank revb-top revb-signoff
+.PHONY: revb revb-constraints revb-bank revb-top revb-signoff revb-checks
 
 revb: revb-bank revb-top
 
@@ -196,8 +196,31 @@ handoff-revb: $(BANKB_VIEWS)/$(BANK_TOP).lef $(TOPB_VIEWS)/$(TOP_NAME).lef
 	cp $(REVB_SDC)/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF_B)/occ_validator/
 	cd $(HANDOFF_B) && sha256sum */* > SHA256SUMS
 
+# ---- Own checks on the revision B netlists -----------------------------------
+# Flat timing of both levels: the functional runs with the revision B
+# constraints of the top, the shift runs with revision A's, which revision B
+# keeps. Scan shift through every chain of both levels.
+REVB_FLAT = FLAT_OUT=$(REVB_BUILD)/flat \
+  FLAT_TOP_NETLIST=$(TOPB_FINAL)/$(TOP_NAME).v FLAT_TOP_SPEF=$(TOPB_FINAL)/$(TOP_NAME).spef \
+  FLAT_BANK_NETLIST=$(BANKB_FINAL)/6_final.v FLAT_BANK_SPEF=$(BANKB_FINAL)/6_final.spef
+
+.PHONY: revb-flat-timing revb-scan-shift
+revb-flat-timing: $(TOPB_FINAL)/$(TOP_NAME).def $(BANKB_FINAL)/$(BANK_TOP).def
+	$(MAKE) --no-print-directory $(REVB_FLAT) FLAT_SDC=$(REVB_SDC)/occ_validator_func.sdc \
+	  $(REVB_BUILD)/flat/slow_func.json $(REVB_BUILD)/flat/fast_func.json
+	$(MAKE) --no-print-directory $(REVB_FLAT) \
+	  $(REVB_BUILD)/flat/slow_shift.json $(REVB_BUILD)/flat/fast_shift.json
+
+revb-scan-shift: $(TOPB_FINAL)/$(TOP_NAME).def $(BANKB_FINAL)/$(BANK_TOP).def
+	$(MAKE) --no-print-directory SCAN_BUILD=$(REVB_BUILD)/scan \
+	  SCAN_BANK_NETLIST=$(BANKB_FINAL)/6_final.v SCAN_TOP_NETLIST=$(TOPB_FINAL)/$(TOP_NAME).v \
+	  scan-shift-occ_bank scan-shift-occ_validator
+
 # ---- Sign-off ----------------------------------------------------------------
 # Each level's revision B configuration, the bank first.
 revb-signoff: revb
 	$(SIGNOFF_EXE) run signoff/occ_bank_revb.toml -j 4 $(SIGNOFF_ARGS)
 	$(SIGNOFF_EXE) run signoff/occ_validator_revb.toml -j 8 $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory revb-checks
+
+revb-checks: revb-flat-timing revb-scan-shift
