@@ -449,3 +449,41 @@ gives a buffer driver the 16-finger buffer of its threshold voltage (the
 24-finger one in a second round) and routes the net again from the
 global route up. The whole sign-off run V5 on T21 ended in SIGNOFF PASS.
 
+
+10. Revision B
+==============
+
+Revision B raises ``clk`` to 1.05 GHz (952 ps) with the port shares of
+revision A, by a timing ECO on the routed database of each level, the bank
+first. The register port's clock and the scan shift mode are unchanged,
+and so are the RTL, the bench and every script of revision A
+(``eco/README.rst``). The ECO runs on a copy of each level's database after
+revision A's repair on the routes, in the stock flow's variant ``revb``:
+
+* Every clock net, and every cell that drives one, is held, so that the
+  clock tree stays as built.
+* The setup repair sizes, swaps threshold voltages, buffers and moves, but
+  rebuilds no logic, copies no register and makes no change to the clock
+  tree. A round that makes timing worse is undone.
+* Hold is repaired only where the ECO breaks it. Revision A left hold met
+  with its margin, and hold does not depend on the period.
+* Instances added, removed, resized and moved against the start are
+  counted, fillers aside, against the budget of 4% of each level's
+  instances.
+
+Revision B has a sign-off configuration for each level with revision A's
+limits and supply bumps, a frozen table that holds ports, logic, clock
+tree, pins, pin order and outline to revision A's final layout, and a goal
+on the period. Its figures are in ``runs/r14_revision_b.rst``.
+
+.. table:: Revision B against revision A (flow timing at SS)
+
+   ================================ ============ ============ ============ ============
+   Figure                           bank A (R5)  bank B (E2)  top A (T22)  top B (E3)
+   ================================ ============ ============ ============ ============
+   clk period (ps)                  1000         952          1000         952
+   Setup WNS before the ECO (ps)                 -17.2                     -3.4
+   Setup WNS after (ps)             +30.8        +5.9         +43.3        +5.9
+   Hold (ps)                        +8.2         +8.2         +14.7        +14.7
+   Instances touched                             29 (0.09%)                54 (0.04%)
+   ================================ ============ ============ ============ ============

@@ -22,6 +22,12 @@ directly.
 
 The views below are built by ``make`` for each revision. Revision A runs
 ``clk`` at 1.0 GHz and revision B at 1.05 GHz, with the same port shares.
+``make`` writes revision A's into ``build/handoff`` and revision B's into
+``build/handoff_revb``, each with a folder for each level and a
+``SHA256SUMS`` file. Revision B has the floorplan, pins, abstract, clock
+tree and logic of revision A; its cells differ only where its timing ECO
+sized, swapped or buffered them, and its functional SDC has the 952 ps
+period. Its shift mode SDC is revision A's.
 
 .. table:: Hand-off views
 
