@@ -28,7 +28,15 @@ on T19. V4 is the top's first whole sign-off run that ended. B6 is the
 bank's whole run on its GDS file as streamed again from R4 (the bank's
 inputs in ``a0d447a`` are those of ``1ad42c3``), and V5 the
 top's whole run after it, the first to end in SIGNOFF PASS; FL3 (T21 and
-R4) is a flat timing run and has no row.
+R4) is a flat timing run and has no row. R5 and T22 are R4 and T21 built
+again from a clean checkout on another machine (commit ``eaf743f``, whose
+flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
+FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
+to the top grid's vias, not committed (``r14_revision_b.rst``). E1 to E3
+are revision B's timing ECOs at 952 ps (E1 a trial of the bank with
+revision A's hold margin in place of the committed one, E2 the
+bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
+``--only frozen,slack,electrical`` on E3; their slack is at 952 ps.
 
 .. table:: Runs
 
@@ -77,6 +85,16 @@ R4) is a flat timing run and has no row.
    B6  a0d447a occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
    T21 24e97b9 occ_validator GDS        met   0       +14.7 22       0   124,747 17,745.1
    V5  24e97b9 occ_validator sign-off   +44.0 0       +14.3 22       0   124,747 17,745.1
+   R5  eaf743f occ_bank      GDS        met   0       +8.2  0        0   31,707
+   B7  eaf743f occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   T22 eaf743f occ_validator GDS        met   0       +14.7 22       0   124,747
+   T23 eaf743f occ_validator GDS        met   0       +12.3 3        0   132,035
+   E1  414017d occ_bank      ECO        +5.5  0       +11.4              32,710
+   E2  414017d occ_bank      ECO        +5.9  0       +8.2           0   31,707
+   BB1 a3bb71a occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
+   E3  414017d occ_validator ECO        +5.9  0       +14.7          0   124,751
+   VB0 a3bb71a occ_validator sign-off   +12.0         +14.3              124,751
+   VB1 a3bb71a occ_validator sign-off   +12.0 0       +14.3 22       0   124,751 17,747
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -107,3 +125,7 @@ The records:
 * ``r13_top_strip_grid.rst``: the bank's run B6 on its current GDS, the
   strip's drop and the banks' input slew (T21), and the whole sign-off run
   V5, SIGNOFF PASS.
+* ``r14_revision_b.rst``: both levels built again from a clean checkout
+  (R5, B7, T22), the cause of the strip's M3 overflow and a fourth attempt
+  at it (T23), and revision B at 1.05 GHz by timing ECO (E1 to E3, BB1,
+  VB0, VB1).

@@ -15,6 +15,22 @@ occ_bank,setup_slack_ns,0.042373
 occ_bank,synth_cells,22914
 occ_bank,timed_endpoints,39282
 occ_bank,wire_length_um,304228
+occ_bank_revb,bench_commit_interval_cycles,9
+occ_bank_revb,bench_commit_interval_under_mrq_stall_cycles,9
+occ_bank_revb,bench_cycles,4295
+occ_bank_revb,bench_single_bank_commit_interval_cycles,39.05
+occ_bank_revb,cell_area_um2,5455.43
+occ_bank_revb,core_area_um2,15407
+occ_bank_revb,die_area_um2,15950.1
+occ_bank_revb,excepted_endpoints,0
+occ_bank_revb,exceptions,2
+occ_bank_revb,hold_slack_ns,0.006177
+occ_bank_revb,period_ns,0.952
+occ_bank_revb,power_mw,50.0027
+occ_bank_revb,setup_slack_ns,0.012283
+occ_bank_revb,synth_cells,22914
+occ_bank_revb,timed_endpoints,39282
+occ_bank_revb,wire_length_um,304233
 occ_validator,bench_commit_interval_cycles,9
 occ_validator,bench_commit_interval_under_mrq_stall_cycles,9
 occ_validator,bench_cycles,4295
@@ -33,3 +49,21 @@ occ_validator,setup_slack_ns,0.044033
 occ_validator,synth_cells,43177
 occ_validator,timed_endpoints,96898
 occ_validator,wire_length_um,2.40144e+06
+occ_validator_revb,bench_commit_interval_cycles,9
+occ_validator_revb,bench_commit_interval_under_mrq_stall_cycles,9
+occ_validator_revb,bench_cycles,4295
+occ_validator_revb,bench_single_bank_commit_interval_cycles,39.05
+occ_validator_revb,cell_area_um2,17746.9
+occ_validator_revb,core_area_um2,252888
+occ_validator_revb,die_area_um2,252888
+occ_validator_revb,excepted_endpoints,498
+occ_validator_revb,exceptions,23
+occ_validator_revb,hold_slack_ns,0.014273
+occ_validator_revb,max_delays_ns,15.952
+occ_validator_revb,multicycles,19
+occ_validator_revb,period_ns,0.952
+occ_validator_revb,power_mw,462.839
+occ_validator_revb,setup_slack_ns,0.011966
+occ_validator_revb,synth_cells,43177
+occ_validator_revb,timed_endpoints,96898
+occ_validator_revb,wire_length_um,2.40146e+06
