@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=contention",
+      "+test=locks",
       "+test=reads",
       "+test=framing",
       "+test=latency",

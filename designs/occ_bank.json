@@ -54,6 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=contention",
+      "+test=locks",
       "+test=reads",
       "+test=framing",
       "+test=latency",

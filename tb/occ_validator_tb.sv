@@ -1089,6 +1089,100 @@ module occ_validator_tb;
                     $sformatf("early stale vote of bank %0d, batch %0d: reason %0d, expected version mismatch",
                               bank, n, outcome(tags[n])));
     end
+
+  endtask
+
+  // ==========================================================================
+  // Test: lock entries
+  // ==========================================================================
+
+  // Each lock entry of every bank, one at a time, holding a stripe that a
+  // later batch meets. About 130,000 cycles.
+  task automatic test_locks();
+    logic [15:0] first_tag, second_tag;
+    cycle_limit = 200000;
+    // A stripe locked by an undecided batch in each of lock entries 0 to 29
+    // of every bank. Fillers whose lines wait on mwr_ keep their stripes
+    // draining in the low entries, so that the next lookup takes entry f.
+    // A one-line batch writes a stripe, and the next batch, right behind
+    // it, writes another line of that stripe: its lookup comes before the
+    // first batch's decision (interface specification, section 7), so it
+    // must abort with stripe held, whichever entry holds the stripe. Thirty
+    // fillers at most leave lock credits for both batches while mwr_ is held.
+    for (int bank = 0; bank < 8; bank++)
+      for (int f = 0; f < 30; f++) begin
+        logic [15:0] fill_tag;
+        int held_stripe = 8 * 340 + bank;
+        mwr_stall = 1'b1;
+        for (int k = 0; 8 * k < f; k++) begin
+          address_t writes [$];
+          for (int i = 8 * k; i < 8 * k + 8 && i < f; i++)
+            writes.push_back(line_in_stripe(8 * (300 + i) + bank, 0));
+          send_write(none, writes, 0, fill_tag);
+        end
+        wait_sent();
+        wait_cycles(30);
+        send_write(none, '{line_in_stripe(held_stripe, 0)}, 0, first_tag);
+        send_write(none, '{line_in_stripe(held_stripe, 1)}, 0, second_tag);
+        wait_sent();
+        wait_cycles(30);
+        mwr_stall = 1'b0;
+        wait_quiet();
+        expect_true(outcome(first_tag) == REASON_COMMITTED,
+                    $sformatf("lock entry %0d of bank %0d: first writer's reason %0d, expected commit",
+                              f, bank, outcome(first_tag)));
+        expect_true(outcome(second_tag) == REASON_HELD,
+                    $sformatf("lock entry %0d of bank %0d: second writer's reason %0d, expected stripe held",
+                              f, bank, outcome(second_tag)));
+      end
+
+    // A stripe twice in one batch's read set and not written, locked in
+    // each of lock entries 0 to 29 of every bank behind draining fillers as
+    // above: the batch commits, the stripe's version stays (section 5.2),
+    // and its lock is freed at the decision, so that the next batch that
+    // writes the stripe commits and bumps it once.
+    for (int bank = 0; bank < 8; bank++)
+      for (int f = 0; f < 30; f++) begin
+        logic [15:0] fill_tag;
+        int read_stripe = 8 * 420 + bank;
+        int unsigned version = model.current_version(read_stripe);
+        mwr_stall = 1'b1;
+        for (int k = 0; 8 * k < f; k++) begin
+          address_t writes [$];
+          for (int i = 8 * k; i < 8 * k + 8 && i < f; i++)
+            writes.push_back(line_in_stripe(8 * (300 + i) + bank, 0));
+          send_write(none, writes, 0, fill_tag);
+        end
+        wait_sent();
+        wait_cycles(30);
+        send_write('{line_in_stripe(read_stripe, 0), line_in_stripe(read_stripe, 1)}, none, 0, first_tag);
+        wait_sent();
+        wait_cycles(30);
+        mwr_stall = 1'b0;
+        wait_quiet();
+        expect_true(outcome(first_tag) == REASON_COMMITTED,
+                    $sformatf("stripe twice in the read set, entry %0d of bank %0d: reason %0d, expected commit",
+                              f, bank, outcome(first_tag)));
+        send_read('{line_in_stripe(read_stripe, 2)}, 0, second_tag);
+        wait_quiet();
+        expect_true(model.read_by_tag[int'(second_tag)].stamp_version[0] == version,
+                    $sformatf("stripe twice in the read set, entry %0d of bank %0d: version %0d after the batch, expected %0d",
+                              f, bank, model.read_by_tag[int'(second_tag)].stamp_version[0], version));
+      end
+    for (int bank = 0; bank < 8; bank++) begin
+      int read_stripe = 8 * 420 + bank;
+      int unsigned version = model.current_version(read_stripe);
+      send_write(none, '{line_in_stripe(read_stripe, 2)}, 0, first_tag);
+      wait_quiet();
+      expect_true(outcome(first_tag) == REASON_COMMITTED,
+                  $sformatf("stripe twice in the read set, bank %0d: next writer's reason %0d, expected commit",
+                            bank, outcome(first_tag)));
+      send_read('{line_in_stripe(read_stripe, 2)}, 0, second_tag);
+      wait_quiet();
+      expect_true(model.read_by_tag[int'(second_tag)].stamp_version[0] == version + 1,
+                  $sformatf("stripe twice in the read set, bank %0d: version %0d after the next writer, expected %0d",
+                            bank, model.read_by_tag[int'(second_tag)].stamp_version[0], version + 1));
+    end
   endtask
 
   // ==========================================================================
@@ -2074,6 +2168,7 @@ module occ_validator_tb;
       "reset_reg":    test_index = 9;
       "reset_both":   test_index = 10;
       "registers":    test_index = 11;
+      "locks":        test_index = 12;
       default:        finish_run($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2090,5 +2185,6 @@ module occ_validator_tb;
   initial begin wait (test_index == 9);  test_reset_reg();    end_test(); end
   initial begin wait (test_index == 10); test_reset_both();   end_test(); end
   initial begin wait (test_index == 11); test_registers();    end_test(); end
+  initial begin wait (test_index == 12); test_locks();        end_test(); end
 
 endmodule
