@@ -54,7 +54,6 @@
     "plusargs": [
       "+test=workload",
       "+test=contention",
-      "+test=locks",
       "+test=reads",
       "+test=framing",
       "+test=latency",

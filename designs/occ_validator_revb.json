@@ -65,7 +65,6 @@
     "plusargs": [
       "+test=workload",
       "+test=contention",
-      "+test=locks",
       "+test=reads",
       "+test=framing",
       "+test=latency",

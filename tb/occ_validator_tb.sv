@@ -1090,6 +1090,8 @@ module occ_validator_tb;
                               bank, n, outcome(tags[n])));
     end
 
+    // Lock entries one at a time (the bench may have at most twelve runs)
+    test_locks();
   endtask
 
   // ==========================================================================
@@ -1097,10 +1099,11 @@ module occ_validator_tb;
   // ==========================================================================
 
   // Each lock entry of every bank, one at a time, holding a stripe that a
-  // later batch meets. About 130,000 cycles.
+  // later batch meets; the last part of the contention run, about 130,000
+  // cycles more.
   task automatic test_locks();
     logic [15:0] first_tag, second_tag;
-    cycle_limit = 200000;
+    cycle_limit = cycle + 200000;
     // A stripe locked by an undecided batch in each of lock entries 0 to 29
     // of every bank. Fillers whose lines wait on mwr_ keep their stripes
     // draining in the low entries, so that the next lookup takes entry f.
@@ -2168,7 +2171,6 @@ module occ_validator_tb;
       "reset_reg":    test_index = 9;
       "reset_both":   test_index = 10;
       "registers":    test_index = 11;
-      "locks":        test_index = 12;
       default:        finish_run($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2185,6 +2187,5 @@ module occ_validator_tb;
   initial begin wait (test_index == 9);  test_reset_reg();    end_test(); end
   initial begin wait (test_index == 10); test_reset_both();   end_test(); end
   initial begin wait (test_index == 11); test_registers();    end_test(); end
-  initial begin wait (test_index == 12); test_locks();        end_test(); end
 
 endmodule
