@@ -1106,12 +1106,14 @@ module occ_validator_tb;
     cycle_limit = cycle + 200000;
     // A stripe locked by an undecided batch in each of lock entries 0 to 29
     // of every bank. Fillers whose lines wait on mwr_ keep their stripes
-    // draining in the low entries, so that the next lookup takes entry f.
-    // A one-line batch writes a stripe, and the next batch, right behind
-    // it, writes another line of that stripe: its lookup comes before the
-    // first batch's decision (interface specification, section 7), so it
-    // must abort with stripe held, whichever entry holds the stripe. Thirty
-    // fillers at most leave lock credits for both batches while mwr_ is held.
+    // draining in the low entries, so that the next lookup takes entry f or
+    // near it. A one-line batch writes a stripe, and the next batch, right
+    // behind it, writes another line of that stripe. The interface
+    // specification (section 7.3) allows either outcome for the second
+    // batch this close behind: stripe held, or a commit that sees the first
+    // batch's result, which the model checks in its status flit and in
+    // memory. Thirty fillers at most leave lock credits for both batches
+    // while mwr_ is held.
     for (int bank = 0; bank < 8; bank++)
       for (int f = 0; f < 30; f++) begin
         logic [15:0] fill_tag;
@@ -1134,16 +1136,16 @@ module occ_validator_tb;
         expect_true(outcome(first_tag) == REASON_COMMITTED,
                     $sformatf("lock entry %0d of bank %0d: first writer's reason %0d, expected commit",
                               f, bank, outcome(first_tag)));
-        expect_true(outcome(second_tag) == REASON_HELD,
-                    $sformatf("lock entry %0d of bank %0d: second writer's reason %0d, expected stripe held",
+        expect_true(outcome(second_tag) == REASON_HELD || outcome(second_tag) == REASON_COMMITTED,
+                    $sformatf("lock entry %0d of bank %0d: second writer's reason %0d, expected stripe held or commit",
                               f, bank, outcome(second_tag)));
       end
 
     // A stripe twice in one batch's read set and not written, locked in
     // each of lock entries 0 to 29 of every bank behind draining fillers as
-    // above: the batch commits, the stripe's version stays (section 5.2),
-    // and its lock is freed at the decision, so that the next batch that
-    // writes the stripe commits and bumps it once.
+    // above: the batch commits and the stripe's version stays (sections 5.2
+    // and 7.3), and its lock ends at the decision (section 7.1), so that
+    // the next batch that writes the stripe commits and bumps it once.
     for (int bank = 0; bank < 8; bank++)
       for (int f = 0; f < 30; f++) begin
         logic [15:0] fill_tag;
