@@ -171,5 +171,45 @@ pass. The bank's tree skew (35.3 ps) and the skew over every register of
 both levels (71.7 ps at SS, 42.5 ps at FF) miss their 30 ps, as in
 revision A, since the ECO leaves both trees as they were.
 
+4. Rebuild check and the bank's surviving mutants
+=================================================
+
+A clean clone of ``b108055`` built with one ``make all`` (11 minutes 53
+seconds) gave both levels of both revisions again: the final DEF files,
+the final netlists and the Liberty views equal those of R5, T22, E2 and E3
+byte for byte. The GDS files differ in their bytes, as every stream does
+(``README.rst``), so a level's sign-off run after a rebuild judges its
+new GDS file.
+
+The bank's own mutant draw (B7 and BB1) left four mutants alive, which no
+record had answered: 5 (the clock of one staging slot's address gate
+inverted), 21 (the owner compare of lock entry 19 stuck at 1), 26 (the
+write flag of lock entry 28 set by a second read-set lookup of the own
+stripe) and 97 (the drain's choice between its own and the south buffer's
+line inverted). The bench's contention run now ends with a part that
+puts a stripe locked by an undecided batch into each of lock entries 0 to
+29 of every bank, behind fillers whose lines wait on ``mwr_``, and sends a
+second writer of that stripe right behind the first. The interface
+specification (section 7.3) allows the second batch either outcome that
+close behind, so the bench takes both, and its model checks that a commit
+sees the first batch's result. A second part locks a stripe twice in one
+read set in each entry, and checks that the batch commits, the version
+stays and the lock ends at the decision. A first version of the part ran
+as a thirteenth bench run, which CI's design check refused (at most 12),
+and a first version asserted stripe held for the second writer, which is
+more than the specification promises; both were changed. On a copy of
+the RTL with mutant 21 written in by hand, the contention run fails
+(``status tag 18fa: word 0 is 22, expected 23``), and passes with the
+bench before this change; with the write-flag fault of mutant 26 put into
+entry 26 instead of 28, it fails too (``read tag 1c16 line 0 (stripe
+3360): stamp 56, expected 0``). In entry 28 itself it did not: the
+entries that the fillers take are not always the lowest, and in bank 0
+the doubled read-set stripe went to entries 26, 27 and 29 but never to
+28. The bank's mutant run on the changed bench (``signoff run
+signoff/occ_bank.toml -j 4 --only bench,coverage,mutants``, commit
+``8a08132``) catches 28 of 30 of its whole draw (27 in BB1) and 19 of 20
+of its control draw; number 21 is caught, and 5, 26 and 97 survive.
+Numbers 5 and 97 have no answer yet.
+
 Not run: a whole sign-off run of the top on T22 (V5 on T21 stands for
 revision A), and any layout with T23's via change beyond its own flow.
