@@ -1141,16 +1141,19 @@ module occ_validator_tb;
                               f, bank, outcome(second_tag)));
       end
 
-    // A stripe twice in one batch's read set and not written, locked in
-    // each of lock entries 0 to 29 of every bank behind draining fillers as
-    // above: the batch commits and the stripe's version stays (sections 5.2
-    // and 7.3), and its lock ends at the decision (section 7.1), so that
-    // the next batch that writes the stripe commits and bumps it once.
+    // Three stripes, each twice in one batch's read set and not written,
+    // locked behind draining fillers as above. The lock table offers its
+    // next two free entries from pointers that it fills ahead, so the
+    // entries that a lookup takes follow the filler count only roughly; three
+    // stripes a batch over filler counts 0 to 28 reached 30 of the 32
+    // entries of every bank (all but 27 and 30). The batch commits and the stripes' versions stay (sections 5.2 and
+    // 7.3), and their locks end at the decision (section 7.1), so that the
+    // next batch that writes a stripe commits and bumps it once.
     for (int bank = 0; bank < 8; bank++)
-      for (int f = 0; f < 30; f++) begin
+      for (int f = 0; f < 29; f++) begin
         logic [15:0] fill_tag;
-        int read_stripe = 8 * 420 + bank;
-        int unsigned version = model.current_version(read_stripe);
+        address_t reads [$];
+        int unsigned versions [3];
         mwr_stall = 1'b1;
         for (int k = 0; 8 * k < f; k++) begin
           address_t writes [$];
@@ -1160,19 +1163,26 @@ module occ_validator_tb;
         end
         wait_sent();
         wait_cycles(30);
-        send_write('{line_in_stripe(read_stripe, 0), line_in_stripe(read_stripe, 1)}, none, 0, first_tag);
+        for (int r = 0; r < 3; r++) begin
+          versions[r] = model.current_version(8 * (420 + r) + bank);
+          reads.push_back(line_in_stripe(8 * (420 + r) + bank, 0));
+          reads.push_back(line_in_stripe(8 * (420 + r) + bank, 1));
+        end
+        send_write(reads, none, 0, first_tag);
         wait_sent();
         wait_cycles(30);
         mwr_stall = 1'b0;
         wait_quiet();
         expect_true(outcome(first_tag) == REASON_COMMITTED,
-                    $sformatf("stripe twice in the read set, entry %0d of bank %0d: reason %0d, expected commit",
+                    $sformatf("stripes twice in the read set, %0d fillers in bank %0d: reason %0d, expected commit",
                               f, bank, outcome(first_tag)));
-        send_read('{line_in_stripe(read_stripe, 2)}, 0, second_tag);
+        send_read('{line_in_stripe(8 * 420 + bank, 2), line_in_stripe(8 * 421 + bank, 2),
+                    line_in_stripe(8 * 422 + bank, 2)}, 0, second_tag);
         wait_quiet();
-        expect_true(model.read_by_tag[int'(second_tag)].stamp_version[0] == version,
-                    $sformatf("stripe twice in the read set, entry %0d of bank %0d: version %0d after the batch, expected %0d",
-                              f, bank, model.read_by_tag[int'(second_tag)].stamp_version[0], version));
+        for (int r = 0; r < 3; r++)
+          expect_true(model.read_by_tag[int'(second_tag)].stamp_version[r] == versions[r],
+                      $sformatf("stripe twice in the read set, %0d fillers in bank %0d: version %0d after the batch, expected %0d",
+                                f, bank, model.read_by_tag[int'(second_tag)].stamp_version[r], versions[r]));
       end
     for (int bank = 0; bank < 8; bank++) begin
       int read_stripe = 8 * 420 + bank;
