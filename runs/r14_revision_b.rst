@@ -192,24 +192,33 @@ puts a stripe locked by an undecided batch into each of lock entries 0 to
 second writer of that stripe right behind the first. The interface
 specification (section 7.3) allows the second batch either outcome that
 close behind, so the bench takes both, and its model checks that a commit
-sees the first batch's result. A second part locks a stripe twice in one
-read set in each entry, and checks that the batch commits, the version
-stays and the lock ends at the decision. A first version of the part ran
-as a thirteenth bench run, which CI's design check refused (at most 12),
-and a first version asserted stripe held for the second writer, which is
-more than the specification promises; both were changed. On a copy of
-the RTL with mutant 21 written in by hand, the contention run fails
-(``status tag 18fa: word 0 is 22, expected 23``), and passes with the
-bench before this change; with the write-flag fault of mutant 26 put into
-entry 26 instead of 28, it fails too (``read tag 1c16 line 0 (stripe
-3360): stamp 56, expected 0``). In entry 28 itself it did not: the
-entries that the fillers take are not always the lowest, and in bank 0
-the doubled read-set stripe went to entries 26, 27 and 29 but never to
-28. The bank's mutant run on the changed bench (``signoff run
+sees the first batch's result. A second part locks stripes twice in one read set behind the same
+fillers, and checks that the batch commits, the versions stay and the
+locks end at the decision. A first version of the whole part ran as a
+thirteenth bench run, which CI's design check refused (at most 12), and a
+first version asserted stripe held for the second writer, which is more
+than the specification promises; both were changed. On a copy of the RTL
+with mutant 21 written in by hand, the contention run fails (``status tag
+18fa: word 0 is 22, expected 23``), and passes with the bench before the
+change. With one doubled stripe a batch, the doubled read went to entries
+26, 27 and 29 of bank 0 but never to 28, where mutant 26 lies: the lock
+table offers its next two free entries from pointers that it fills ahead,
+so the entry that a lookup takes follows the filler count only roughly.
+With three doubled stripes a batch (commit ``da42a6c``) the doubled reads
+reached 30 of the 32 entries of every bank (all but 27 and 30, seen by a
+print in a scratch copy of the RTL), and a hand-written copy of mutant 26
+in entry 28 fails the run (``read tag 1d21 line 0 (stripe 3360): stamp
+56, expected 0``).
+
+The bank's mutant run on the changed bench (``signoff run
 signoff/occ_bank.toml -j 4 --only bench,coverage,mutants``, commit
-``8a08132``) catches 28 of 30 of its whole draw (27 in BB1) and 19 of 20
-of its control draw; number 21 is caught, and 5, 26 and 97 survive.
-Numbers 5 and 97 have no answer yet.
+``da42a6c``) catches 29 of 30 of its whole draw (27 in BB1) and 19 of 20
+of its control draw: numbers 21 and 26 are caught, and 5 and 97 survive.
+They have no answer yet. The first reading of 5 is that the address
+register behind that gate takes its value half a cycle early and is read
+only cycles later; of 97, that it changes only the order of a bank's own
+lines and the south buffer's lines on ``mwr_``, which are of different
+stripes. Neither was shown.
 
 Not run: a whole sign-off run of the top on T22 (V5 on T21 stands for
 revision A), and any layout with T23's via change beyond its own flow.
