@@ -196,9 +196,27 @@ $(TOP_FINAL)/$(TOP_NAME).png: $(TOP_FINAL)/$(TOP_NAME).def $(TOP_FLOW)/picture.t
 		RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
+# ---- Route demand maps -----------------------------------------------------
+# Guides of the global route after its repairs, binned into demand maps and
+# the demand at the strip's busiest cut and on M7 over the north banks.
+TOP_ROUTE_MAP := $(TOP_BUILD)/route_map
+
+$(TOP_REPORTS)/5_route_guides.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/route_demand.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/route_demand.tcl) \
+		RUN_LOG_NAME_STEM=5_route_demand
+
+$(TOP_ROUTE_MAP)/demand.txt: $(TOP_REPORTS)/5_route_guides.txt $(TOP_FINAL)/$(TOP_NAME).def \
+		$(TOP_FLOW)/route_map.py
+	mkdir -p $(@D)
+	python3 $(TOP_FLOW)/route_map.py $< $(TOP_FINAL)/$(TOP_NAME).def \
+		--picture $(@D)/$(TOP_NAME)_route > $@.new
+	mv $@.new $@
+	cat $@
+
 # ---- Targets ---------------------------------------------------------------
 .PHONY: synth-occ_validator top-floorplan top-place top-report top-congestion top-picture top-early \
-	top-early-synth top-cts top-grt top-route top-eco top-final top-gds top-final-picture top-views FORCE
+	top-early-synth top-cts top-grt top-route top-eco top-final top-gds top-final-picture top-views \
+	top-route-map FORCE
 synth-occ_validator: $(TOP_NETLIST)
 top-floorplan:  $(TOP_RESULTS)/2_floorplan.odb
 top-place:      $(TOP_RESULTS)/3_place.odb
@@ -213,6 +231,7 @@ top-final:      $(TOP_FINAL)/$(TOP_NAME).def
 top-gds:        $(TOP_FINAL)/$(TOP_NAME).gds
 top-final-picture: $(TOP_FINAL)/$(TOP_NAME).png
 top-views:      $(TOP_VIEWS)/$(TOP_NAME).lef
+top-route-map:  $(TOP_ROUTE_MAP)/demand.txt
 
 # TOP_SIGNOFF_ARGS takes, for one, -D bank_views=DIR for a copy of the views.
 TOP_SIGNOFF_ARGS ?=
