@@ -29,7 +29,7 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS): $(BANK_LEF) ;
 # Every result that the checkout can rebuild: both levels to GDS, the
 # bank's final netlist proved equal to its RTL, the pictures and the views
 # that chip integration takes.
-all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture \
+all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture top-route-map \
      top-gds top-final-picture handoff revb handoff-revb
 
 # ---- Hand-off views ----------------------------------------------------------
