@@ -32,7 +32,9 @@ R4) is a flat timing run and has no row. R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
-to the top grid's vias, not committed (``r14_revision_b.rst``). E1 to E3
+to the top grid's vias, not committed (``r14_revision_b.rst``), and T24 a
+scratch copy of T22 from its tree on, with the grid built again before
+global routing, not committed (``r15_route_demand.rst``). E1 to E3
 are revision B's timing ECOs at 952 ps (E1 a trial of the bank with
 revision A's hold margin in place of the committed one, E2 the
 bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
@@ -89,6 +91,7 @@ bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
    B7  eaf743f occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
    T22 eaf743f occ_validator GDS        met   0       +14.7 22       0   124,747
    T23 eaf743f occ_validator GDS        met   0       +12.3 3        0   132,035
+   T24 d70097b occ_validator GDS        met   0       +11.9 2        0   124,799
    E1  414017d occ_bank      ECO        +5.5  0       +11.4              32,710
    E2  414017d occ_bank      ECO        +5.9  0       +8.2           0   31,707
    BB1 a3bb71a occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
@@ -129,3 +132,6 @@ The records:
   (R5, B7, T22), the cause of the strip's M3 overflow and a fourth attempt
   at it (T23), and revision B at 1.05 GHz by timing ECO (E1 to E3, BB1,
   VB0, VB1).
+* ``r15_route_demand.rst``: demand maps of the top's global route (T22), a
+  fifth attempt at no overflow (T24), and the bank's two mutants that no
+  test can kill.
