@@ -163,3 +163,8 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers; the tester holds the resets steady while it shifts"
+
+# Sustained uncontended eight-write batches in a random bank order
+[[goal]]
+figure = "bench_random_order_commit_interval_cycles"
+max    = 9.0

@@ -189,3 +189,8 @@ reason = "revision B is a timing ECO on revision A's routed database; logic, flo
 [[goal]]
 figure = "period_ns"
 max    = 0.9524
+
+# Sustained uncontended eight-write batches in a random bank order
+[[goal]]
+figure = "bench_random_order_commit_interval_cycles"
+max    = 9.0

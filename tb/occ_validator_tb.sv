@@ -868,7 +868,8 @@ module occ_validator_tb;
   // ==========================================================================
 
   // Batch k writes stripe 8k + i in bank i, so every batch has one line in
-  // each bank and no stripe repeats within 1,024 batches.
+  // each bank and no stripe repeats within 1,024 batches. The random-order
+  // stream keeps one line a bank but sends the banks in a shuffled order.
   task automatic test_workload();
     logic [15:0] tag;
     int batches = 240;
@@ -892,6 +893,8 @@ module occ_validator_tb;
     last  = model.commit_cycles[batches - 1];
     interval = real'(last - first) / real'(batches - 1 - skip);
     $display("FIGURE commit_interval_cycles %.2f", interval);
+    expect_true(interval < 9.005,
+                $sformatf("workload: one batch every %.2f cycles, nine expected", interval));
 
     // Single-bank stream
     commits_before = model.commit_cycles.size();
@@ -906,6 +909,34 @@ module occ_validator_tb;
     last  = model.commit_cycles[model.commit_cycles.size() - 1];
     interval = real'(last - first) / real'(model.commit_cycles.size() - 1 - commits_before - 8);
     $display("FIGURE single_bank_commit_interval_cycles %.2f", interval);
+
+    // Eight-bank stream in random bank order
+    commits_before = model.commit_cycles.size();
+    for (int k = 0; k < batches; k++) begin
+      address_t writes [$];
+      int bank_order [8];
+      for (int i = 0; i < 8; i++)
+        bank_order[i] = i;
+      for (int i = 7; i > 0; i--) begin
+        int j = stimulus.random.below(i + 1);
+        int swap = bank_order[i];
+        bank_order[i] = bank_order[j];
+        bank_order[j] = swap;
+      end
+      for (int i = 0; i < 8; i++)
+        writes.push_back(line_in_stripe(8 * (k + 512) + bank_order[i], k % 5));
+      send_write(none, writes, 0, tag);
+    end
+    wait_quiet();
+    expect_true(model.commit_cycles.size() - commits_before == batches,
+                $sformatf("workload: %0d of %0d random-order batches committed",
+                          model.commit_cycles.size() - commits_before, batches));
+    first = model.commit_cycles[commits_before + skip];
+    last  = model.commit_cycles[model.commit_cycles.size() - 1];
+    interval = real'(last - first) / real'(model.commit_cycles.size() - 1 - commits_before - skip);
+    $display("FIGURE random_order_commit_interval_cycles %.2f", interval);
+    expect_true(interval < 9.005,
+                $sformatf("workload: random bank order, one batch every %.2f cycles, nine expected", interval));
     $display("FIGURE cycles %0d", cycle);
   endtask
 
