@@ -109,6 +109,8 @@ module occ_drain
   // Columns 0 to 2 meet in one chain register, the west column first. It
   // moves whenever it is empty or the output stage takes its line.
   logic                   out_load;
+  logic                   take_east;
+  logic                   east_turn;
   logic                   gather_move;
   logic                   gather_valid;
   logic [DRAIN_BITS-1:0]  gather_line;
@@ -118,8 +120,14 @@ module occ_drain
   logic                   gather_any;
   logic                   gather_clock;
 
+  // Columns 0 to 2 come as a burst after each decision. Served only into a
+  // gap, the east column then missed its turn by a whole batch whenever a
+  // line came one cycle late, and a random line order fell to about 9.2
+  // cycles a batch. It now takes the output after each gather line that
+  // leaves while it waits.
+  assign take_east   = head_valid[3] & (~gather_valid | east_turn);
   assign gather_any  = |head_valid[2:0];
-  assign gather_move = ~gather_valid | out_load;
+  assign gather_move = ~gather_valid | (out_load & ~take_east);
 
   always_comb begin
     gather_next        = head_line[2];
@@ -136,7 +144,7 @@ module occ_drain
   assign pop[0] = gather_move & head_valid[0];
   assign pop[1] = gather_move & ~head_valid[0] & head_valid[1];
   assign pop[2] = gather_move & ~head_valid[0] & ~head_valid[1] & head_valid[2];
-  assign pop[3] = out_load & ~gather_valid & head_valid[3];
+  assign pop[3] = out_load & take_east;
 
   // The gate opens on a waiting line alone, and the move picks the data.
   // gather_move follows mwr_ready, which as a gate enable would have to
@@ -164,8 +172,8 @@ module occ_drain
   end
 
   // ---- Output stage ---------------------------------------------------------
-  // The gather register takes the slot when it holds a line, else the east
-  // column. The output register holds the complement of the line, so that
+  // The gather register and the east column take turns at the slot. The
+  // output register holds the complement of the line, so that
   // its flops drive mwr_data without an inverter each.
   logic                   arrive;
   logic [DRAIN_BITS-1:0]  arrive_line;
@@ -177,8 +185,8 @@ module occ_drain
   logic                   transfer;
 
   assign arrive        = gather_valid | head_valid[3];
-  assign arrive_line   = gather_valid ? gather_line : head_line[3];
-  assign arrive_column = gather_valid ? gather_column : 2'd3;
+  assign arrive_line   = take_east ? head_line[3] : gather_line;
+  assign arrive_column = take_east ? 2'd3 : gather_column;
   assign out_load      = ~out_valid | mwr_ready;
   assign transfer      = out_valid & mwr_ready;
 
@@ -202,8 +210,14 @@ module occ_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      east_turn <= 1'b0;
     end else if (out_load) begin
       out_valid <= arrive;
+      if (take_east) begin
+        east_turn <= 1'b0;
+      end else if (gather_valid) begin
+        east_turn <= 1'b1;
+      end
     end
   end
 
