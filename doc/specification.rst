@@ -238,6 +238,16 @@ The number is freed only when the batch's status flit is sent, which is
 after the last acceptance of its lines, and a new batch's first data flit
 reaches the bank at least three cycles after that.
 
+At the top, the drain merges the four columns onto ``mwr_``. Columns 0 to 2
+meet in a gather register, the west column first, and the east column
+(banks 6 and 7) takes the output stage in turn with it: after each line
+from the gather register that leaves while an east line waits, the east
+line goes next. Each column has two drain credits and needs two lines in
+every nine cycles of an eight-bank stream, so the east column has no cycle
+to spare. Served only when the gather register was empty, it lost a whole
+batch whenever one of its lines came a cycle late, and a random bank order
+committed one batch every 9.12 cycles instead of nine.
+
 4.5 Credits
 -----------
 

@@ -8,7 +8,8 @@
 # repeater. Where such a pin is over its slew limit or within 5% of it, its
 # driver grows to a 16-finger buffer of its threshold voltage, or to the
 # 24-finger one if it is one already, and the net is routed again from the
-# global route up; a second pass takes the pins still within the margin.
+# global route up; a second pass takes the pins still within the margin, and
+# a third moves a 24-finger driver that still misses over its pin.
 # Run T20 had two such pins 8 and 9% over their limits of 0.265 and
 # 0.289 ns at sign-off, and the flow's own timing put them 2 and 4% lower
 # or equal, hence the margin.
@@ -56,6 +57,7 @@ proc mend {items} {
   set block [ord::get_db_block]
   set nets {}
   set resized {}
+  set moved {}
   foreach item $items {
     lassign $item pin limit slew
     puts "eco_slew: $pin slew $slew, limit $limit"
@@ -68,6 +70,12 @@ proc mend {items} {
       set stronger [expr {$size < 16 ? "BUFx16f_ASAP7_75t_$vt" : "BUFx24_ASAP7_75t_$vt"}]
       if {$master ne $stronger && [lsearch $resized [$inst getName]] < 0} {
         lappend resized [$inst getName] $master $stronger
+      } elseif {$master eq $stronger && [llength [get_pins -of_objects $net]] == 2} {
+        # A 24-finger driver that still misses drives its pin alone: it moves
+        # over the pin's column, which leaves only the wire across the banks
+        # without a repeater.
+        set pin_x [lindex [[$block findITerm $pin] getAvgXY] 1]
+        lappend moved [$inst getName] $pin_x
       }
     }
     lappend nets [get_full_name $net]
@@ -80,6 +88,14 @@ proc mend {items} {
   foreach {name from to} $resized {
     puts "eco_slew: $name $from -> $to"
     replace_cell $name $to
+  }
+  foreach {name pin_x} $moved {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set to_x [expr {$pin_x - $width / 2}]
+    puts "eco_slew: $name moves from x [ord::dbu_to_microns $x] to [ord::dbu_to_microns $to_x]"
+    $inst setLocation $to_x $y
   }
   detailed_placement
   foreach name $nets {
@@ -95,7 +111,7 @@ proc mend {items} {
 }
 
 set items $first
-for {set pass 1} {$pass <= 2 && [llength $items] > 0} {incr pass} {
+for {set pass 1} {$pass <= 3 && [llength $items] > 0} {incr pass} {
   puts "eco_slew: pass $pass, [llength $items] pin(s)"
   foreach item $items { lappend treated [lindex $item 0] }
   mend $items

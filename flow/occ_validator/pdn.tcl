@@ -14,8 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # each carries its rows' current up to 10 um to the next M8 strap of its
 # net, so they are 0.504 um wide.
 # Cell rows reach M8 through M5 straps alone, so that M4 and M6 stay free for
-# the strip's east-west buses. The stacked vias from M5 to M8 are held to two
-# rows of cuts for the same reason.
+# the strip's east-west buses.
 # M8 and M9 carry the eight banks' current to the bumps. M9 has a 2 um
 # strap, the widest allowed, for each net every 6 um, at the 1 um spacing
 # that wide M9 needs; with one every 10 um the drop was 4.5% (run T19).
@@ -36,9 +35,14 @@ add_pdn_stripe -grid top -layer M5 -width 0.504 -spacing 0.216 -pitch 10.80 -off
 add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 7.500
 add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -offset 3.000
 
+# The stack from a rail to an M5 strap takes two columns of cuts. With cuts
+# across the strap's width its M3 pad closed about 13 M3 tracks under each
+# strap, and 20 of the 22 tracks of overflow in run T22 lay there. The
+# stacks from M5 to M8 take one row of cuts, whose M6 pad closes one or two
+# M6 tracks at each crossing instead of two or three (run T24).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M5} -max_columns 2
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 1 -cut_pitch 0.078
 # V8 cuts at the generated pitch stand too close for sign-off, hence 0.114 um.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
