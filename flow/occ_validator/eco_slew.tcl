@@ -5,14 +5,14 @@
 # The repair before this one buffers long wires only where cells may stand.
 # A south bank's input is reached over the north bank or along the narrow
 # lanes at the banks' edges, so its last 120 um or more have no room for a
-# repeater. Where such a pin is over its slew limit or within 5% of it, its
+# repeater. Where such a pin is over its slew limit or within the margin, its
 # driver grows to a 16-finger buffer of its threshold voltage, or to the
 # 24-finger one if it is one already, and the net is routed again from the
 # global route up; a second pass takes the pins still within the margin, and
 # a third moves a 24-finger driver that still misses over its pin.
-# Run T20 had two such pins 8 and 9% over their limits of 0.265 and
-# 0.289 ns at sign-off, and the flow's own timing put them 2 and 4% lower
-# or equal, hence the margin.
+# Sign-off reads these long wires slower than the flow's extraction: by 2
+# to 4% in run T20, and by 15% at u_bank5/scan_in[3] in run V6 (0.2686 ns
+# against 0.2333 ns, over its limit of 0.2675 ns), hence the margin of 15%.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -26,9 +26,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 # Pins of the banks within the margin of their slew limit or over it, as
 # pin, limit and slew, from the worst rows of the slew check. A row that
 # does not read as one stops the stage.
-set margin 0.05
+set margin 0.15
 proc near_limit {margin} {
-  with_output_to_variable text { report_check_types -max_slew -max_count 500 }
+  with_output_to_variable text { report_check_types -max_slew -max_count 100000 }
   set found {}
   set rows 0
   foreach line [split $text "\n"] {

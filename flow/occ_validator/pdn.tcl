@@ -39,9 +39,13 @@ add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -off
 # across the strap's width its M3 pad closed about 13 M3 tracks under each
 # strap, and 20 of the 22 tracks of overflow in run T22 lay there. The
 # stacks from M5 to M8 take one row of cuts, whose M6 pad closes one or two
-# M6 tracks at each crossing instead of two or three (run T24).
+# M6 tracks at each crossing instead of two or three (run T24). Their cut
+# pitch of 0.06 um gives the stacks names of their own: at the default pitch
+# they took the names of the bank's own stacks, whose cells the GDS merge
+# then drew over with the top's wider ones, and the bank's layout no longer
+# matched its library (run V6).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5} -max_columns 2
+add_pdn_connect -grid top -layers {M2 M5} -max_columns 2 -cut_pitch {0.060 0.060}
 add_pdn_connect -grid top -layers {M5 M8} -max_rows 1 -cut_pitch 0.078
 # V8 cuts at the generated pitch stand too close for sign-off, hence 0.114 um.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
