@@ -38,7 +38,15 @@ global routing, not committed (``r15_route_demand.rst``). E1 to E3
 are revision B's timing ECOs at 952 ps (E1 a trial of the bank with
 revision A's hold margin in place of the committed one, E2 the
 bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
-``--only frozen,slack,electrical`` on E3; their slack is at 952 ps.
+``--only frozen,slack,electrical`` on E3; their slack is at 952 ps. T25
+to T28 are the top on the RTL of ``b0c82c5`` (the drain change after the
+freeze), T25 with the old grid and T26 with the new one, not committed,
+T27 the layout of ``ed5b4a1`` and T28 that of ``e102229``; B8 and BB2 are
+the bank's whole runs on the new bench, E4 and E5 revision B's ECO on T27
+and T28, V6 the top's whole run on T27, stopped after two checks had
+failed, and V7 and VB2 the top's whole runs on T28 and E5
+(``r16_drain_turns.rst``); FL5 (T28 and R5) is a flat timing run and has
+no row.
 
 .. table:: Runs
 
@@ -98,6 +106,15 @@ bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
    E3  414017d occ_validator ECO        +5.9  0       +14.7          0   124,751
    VB0 a3bb71a occ_validator sign-off   +12.0         +14.3              124,751
    VB1 a3bb71a occ_validator sign-off   +12.0 0       +14.3 22       0   124,751 17,747
+   B8  b0c82c5 occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   T25 b0c82c5 occ_validator GDS        met   0       +14.3 14       0   130,962
+   T26 b0c82c5 occ_validator GDS        met   0       +12.3 1        0   128,199
+   T27 ed5b4a1 occ_validator GDS        met   0       +12.3 1        0   128,199
+   E4  ed5b4a1 occ_validator ECO        +6.4  0       +12.3          0   128,200
+   BB2 ed5b4a1 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
+   V6  ed5b4a1 occ_validator sign-off                       1        n/a 128,199
+   T28 e102229 occ_validator GDS        met   0       +13.9 3        0   125,577
+   E5  e102229 occ_validator ECO        +6.4  0       +13.9          0   125,580
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -135,3 +152,7 @@ The records:
 * ``r15_route_demand.rst``: demand maps of the top's global route (T22), a
   fifth attempt at no overflow (T24), and the bank's two mutants that no
   test can kill.
+* ``r16_drain_turns.rst``: the drain's east column, which a random bank
+  order held to 9.12 cycles a batch, the top laid out again with the new
+  grid (T25 to T28), revision B's ECO (E4, E5), and the whole sign-off
+  runs B8, BB2, V6, V7 and VB2.

@@ -19,11 +19,11 @@ M2 to M6 are closed. The maps and figures come from ``make top-route-map``
 (``flow/occ_validator/route_demand.tcl`` and ``route_map.py``); T22 has
 T21's layout to the ps, so they hold for the signed-off revision A.
 
-.. image:: ../doc/img/occ_validator_route_ew.png
+.. image:: ../doc/img/route_t22_ew.png
    :width: 640
    :alt: east-west demand of T22's global route
 
-.. image:: ../doc/img/occ_validator_route_ns.png
+.. image:: ../doc/img/route_t22_ns.png
    :width: 640
    :alt: north-south demand of T22's global route
 

@@ -1,7 +1,8 @@
 name,figure,value
 occ_bank,bench_commit_interval_cycles,9
 occ_bank,bench_commit_interval_under_mrq_stall_cycles,9
-occ_bank,bench_cycles,4295
+occ_bank,bench_cycles,6487
+occ_bank,bench_random_order_commit_interval_cycles,9
 occ_bank,bench_single_bank_commit_interval_cycles,39.05
 occ_bank,cell_area_um2,5455.41
 occ_bank,core_area_um2,15407
@@ -10,14 +11,15 @@ occ_bank,excepted_endpoints,0
 occ_bank,exceptions,2
 occ_bank,hold_slack_ns,0.006859
 occ_bank,period_ns,1
-occ_bank,power_mw,48.2161
+occ_bank,power_mw,48.987
 occ_bank,setup_slack_ns,0.042373
 occ_bank,synth_cells,22914
 occ_bank,timed_endpoints,39282
 occ_bank,wire_length_um,304228
 occ_bank_revb,bench_commit_interval_cycles,9
 occ_bank_revb,bench_commit_interval_under_mrq_stall_cycles,9
-occ_bank_revb,bench_cycles,4295
+occ_bank_revb,bench_cycles,6487
+occ_bank_revb,bench_random_order_commit_interval_cycles,9
 occ_bank_revb,bench_single_bank_commit_interval_cycles,39.05
 occ_bank_revb,cell_area_um2,5455.43
 occ_bank_revb,core_area_um2,15407
@@ -26,7 +28,7 @@ occ_bank_revb,excepted_endpoints,0
 occ_bank_revb,exceptions,2
 occ_bank_revb,hold_slack_ns,0.006177
 occ_bank_revb,period_ns,0.952
-occ_bank_revb,power_mw,50.0027
+occ_bank_revb,power_mw,50.8124
 occ_bank_revb,setup_slack_ns,0.012283
 occ_bank_revb,synth_cells,22914
 occ_bank_revb,timed_endpoints,39282
