@@ -37,16 +37,17 @@ add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch  6.00 -off
 
 # The stack from a rail to an M5 strap takes two columns of cuts. With cuts
 # across the strap's width its M3 pad closed about 13 M3 tracks under each
-# strap, and 20 of the 22 tracks of overflow in run T22 lay there. The
-# stacks from M5 to M8 take one row of cuts, whose M6 pad closes one or two
-# M6 tracks at each crossing instead of two or three (run T24). Their cut
-# pitch of 0.06 um gives the stacks names of their own: at the default pitch
-# they took the names of the bank's own stacks, whose cells the GDS merge
-# then drew over with the top's wider ones, and the bank's layout no longer
-# matched its library (run V6).
+# strap, and 20 of the 22 tracks of overflow in run T22 lay there. A cut
+# pitch of 0.06 um gives these stacks names of their own: at the default
+# pitch they took the names of the bank's own stacks, whose cells the GDS
+# merge then drew over with the top's wider ones, and the bank's layout no
+# longer matched its library (run V6).
+# The stacks from M5 to M8 keep two rows of cuts. With one row, which frees
+# an M6 track at each crossing, the strip's lowest rows dropped 11.1 mV
+# (1.58%, run V7) against at most 5.6 mV before.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5} -max_columns 2 -cut_pitch {0.060 0.060}
-add_pdn_connect -grid top -layers {M5 M8} -max_rows 1 -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2 -cut_pitch 0.078
 # V8 cuts at the generated pitch stand too close for sign-off, hence 0.114 um.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
