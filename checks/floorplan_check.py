@@ -1416,6 +1416,41 @@ def check_register_clock_chain(context):
     return passed, f"{len(alone)}/{len(holders)}", "1/1"
 
 
+def def_vias(path, required):
+    """Via definitions of a DEF, name to the rest of the statement."""
+    if not path.is_file():
+        raise Unmeasured(f"no {path}")
+    match = re.search(r"^VIAS (\d+) ;\n(.*?)^END VIAS", path.read_text(), re.M | re.S)
+    if not match:
+        if required:
+            raise Unmeasured(f"{path.name} has no VIAS section")
+        return {}
+    vias = {}
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise Unmeasured(f"unread via statement in {path.name}: {statement.strip()[:60]}")
+        vias[words[1]] = " ".join(words[2:])
+    if len(vias) != int(match.group(1)):
+        raise Unmeasured(f"{path.name} lists {match.group(1)} vias and defines {len(vias)}")
+    return vias
+
+
+def check_via_names(context):
+    """A via that the top and the bank both define is drawn alike in each.
+
+    The GDS merge joins the cells of one name, so a via of the top with the
+    name of a different one of the bank's would be drawn into every bank.
+    """
+    top = context.lazy("top_vias", lambda: def_vias(context.arguments.def_file, True))
+    bank = context.lazy("bank_vias", lambda: def_vias(context.arguments.bank_def, False))
+    clashes = sorted(name for name in top.keys() & bank.keys() if top[name] != bank[name])
+    explain(f"{name} differs between the top and the bank" for name in clashes)
+    return not clashes, str(len(clashes)), "0"
+
+
 def check_scan_flops(context):
     records, owner = context.chains
     scan, _, _ = context.scan.flops()
@@ -1481,6 +1516,7 @@ TOP_ITEMS = [
     ("reg_clk_chain",      check_register_clock_chain),
     ("scan_flops",         check_scan_flops),
     ("plain_flops",        check_plain_flops(SYNCHRONIZER_FLOPS)),
+    ("via_names",          check_via_names),
 ]
 
 
@@ -1492,6 +1528,7 @@ def arguments_of(argv):
     parser.add_argument("--netlist", type=Path, help="synthesized netlist that the floorplan read")
     parser.add_argument("--bank-config", type=Path, help="the bank's config.mk")
     parser.add_argument("--bank-lef", type=Path, help="the bank abstract that the top was placed with")
+    parser.add_argument("--bank-def", type=Path, help="the bank's placed DEF, for its via definitions")
     parser.add_argument("--plan", type=Path, help="the top's plan script")
     parser.add_argument("--lef", action="append", default=[], help="further LEF")
     arguments = parser.parse_args(argv)
@@ -1508,6 +1545,8 @@ def arguments_of(argv):
         arguments.bank_config = ROOT / "flow" / "occ_bank" / "config.mk"
     if arguments.bank_lef is None:
         arguments.bank_lef = ROOT / "build" / "occ_bank" / "views" / "occ_bank.lef"
+    if arguments.bank_def is None:
+        arguments.bank_def = ROOT / "build" / "occ_bank" / "placed.def"
     if arguments.plan is None:
         arguments.plan = ROOT / "flow" / "occ_validator" / "plan.tcl"
     return arguments

@@ -314,6 +314,14 @@ def main():
         edit.stitched = True
         return edit
 
+    def clashing_via(text):
+        # The bank's VIA45_1_2_58_58 with the top's 0.504 um M5 landing
+        match = section(text, "VIAS")
+        line = ("    - VIA45_1_2_58_58 + RECT M4 ( -52 -12 ) ( 52 12 ) + RECT M5 ( -252 -23 ) ( 252 23 )"
+                " + RECT V4 ( 17 -12 ) ( 41 12 ) + RECT V4 ( -41 -12 ) ( -17 12 ) ;\n")
+        count = int(match.group(1)) + 1
+        return text[:match.start()] + f"VIAS {count} ;\n{match.group(2)}{line}END VIAS\n" + text[match.end():]
+
     def swapped_pins(text, first, second):
         a = pin_point(text, first)
         b = pin_point(text, second)
@@ -343,6 +351,7 @@ def main():
         ("reg_clk_chain",     mixed, None, None),
         ("scan_flops",        stitched_edit(lambda t: add_components(t, ["- extra_scan SDFHx1_ASAP7_75t_R + PLACED ( 20000 290000 ) N ;"])), None, None),
         ("plain_flops",       plain, None, None),
+        ("via_names",         clashing_via, None, None),
     ]
 
     # ---- Run ---------------------------------------------------------------
@@ -393,7 +402,8 @@ def main():
     for base, definition in (("placed", arguments.top_def), ("stitched", stitched)):
         good_dir = arguments.out / f"occ_validator_good_{base}"
         good_dir.mkdir(exist_ok=True)
-        _, good[base] = run("occ_validator", good_dir, definition, bank_lef=bank_lef, bank_config=good_bank_config)
+        _, good[base] = run("occ_validator", good_dir, definition, bank_lef=bank_lef, bank_config=good_bank_config,
+                            bank_def=arguments.bank_def)
     for number, (item, edit_def, edit_config, edit_bank_config) in enumerate(top_cases):
         out = arguments.out / f"occ_validator_{number:02d}_{item}"
         out.mkdir(exist_ok=True)
@@ -413,7 +423,7 @@ def main():
             bank_config_path = out / "bank_config.mk"
             bank_config_path.write_text(edit_bank_config(bank_config_good))
         code, verdicts = run("occ_validator", out, definition, config=config, bank_lef=bank_lef,
-                             bank_config=bank_config_path)
+                             bank_config=bank_config_path, bank_def=arguments.bank_def)
         faults += report("occ_validator", out.name, item, good["stitched" if on_stitched else "placed"],
                          verdicts, code)
 
