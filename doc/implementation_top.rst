@@ -219,14 +219,15 @@ horizontal tracks. The straps are listed below.
 Each pitch holds one VDD and one VSS strap. Vias from M6 to M7 and from M7
 to M8 have a cut pitch of 0.078 um, and vias from M8 to M9 one of 0.114 um,
 since the generated pitches break the via spacing rules. The stacked vias
-from M5 to M8 have one row of cuts, and those from the rails to M5 two
-columns at a cut pitch of 0.06 um, which keeps their M3, M4, M6 and M7
-landings small. The pitch also gives the rail stacks names that the bank's
-own stacks do not use: the GDS merge joins cells of one name, and at the
-default pitch it drew the top's wider stacks into the bank. With cuts
-across the whole strap, each M5 strap closed about 13 M3 tracks, and the
-global route overflowed under the straps (``runs/r15_route_demand.rst``).
-The static drop allowed above the banks is 1.5% of the
+from M5 to M8 have at most two rows of cuts, which keeps their M6 and M7
+landings small; with one row the strip's lowest rows dropped 1.58%. The
+stacks from the rails to M5 have two columns of cuts at a cut pitch of
+0.06 um. With cuts across the whole strap, each M5 strap closed about 13
+M3 tracks, and the global route overflowed under the straps
+(``runs/r15_route_demand.rst``). The pitch gives the rail stacks names
+that the bank's own stacks do not use: the GDS merge joins cells of one
+name, and at the default pitch it drew the top's wider stacks into the
+bank. The static drop allowed above the banks is 1.5% of the
 supply.
 
 Sign-off feeds the mesh at the chip's supply bumps, which are assumed to

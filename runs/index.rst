@@ -39,14 +39,14 @@ are revision B's timing ECOs at 952 ps (E1 a trial of the bank with
 revision A's hold margin in place of the committed one, E2 the
 bank, E3 the top), BB1 and VB1 their whole sign-off runs, and VB0 a run of
 ``--only frozen,slack,electrical`` on E3; their slack is at 952 ps. T25
-to T28 are the top on the RTL of ``b0c82c5`` (the drain change after the
+to T29 are the top on the RTL of ``b0c82c5`` (the drain change after the
 freeze), T25 with the old grid and T26 with the new one, not committed,
-T27 the layout of ``ed5b4a1`` and T28 that of ``e102229``; B8 and BB2 are
-the bank's whole runs on the new bench, E4 and E5 revision B's ECO on T27
-and T28, V6 the top's whole run on T27, stopped after two checks had
-failed, and V7 and VB2 the top's whole runs on T28 and E5
-(``r16_drain_turns.rst``); FL5 (T28 and R5) is a flat timing run and has
-no row.
+and T27, T28 and T29 the layouts of ``ed5b4a1``, ``e102229`` and
+``a69f88b``; B8 and BB2 are the bank's whole runs on the new bench, E4 to
+E6 revision B's ECO on T27 to T29, V6 and V7 the top's whole runs on T27
+and T28, stopped after checks had failed, and V8 and VB2 the top's whole
+runs on T29 and E6 (``r16_drain_turns.rst``); FL5 (T29 and R5) is a flat
+timing run and has no row.
 
 .. table:: Runs
 
@@ -115,6 +115,9 @@ no row.
    V6  ed5b4a1 occ_validator sign-off                       1        n/a 128,199
    T28 e102229 occ_validator GDS        met   0       +13.9 3        0   125,577
    E5  e102229 occ_validator ECO        +6.4  0       +13.9          0   125,580
+   V7  e102229 occ_validator sign-off   met   0       met   3        n/a 125,577
+   T29 a69f88b occ_validator GDS        met   0       +11.5 3        0   131,976
+   E6  a69f88b occ_validator ECO        +5.5  0       +11.5          0   131,999
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -154,5 +157,5 @@ The records:
   test can kill.
 * ``r16_drain_turns.rst``: the drain's east column, which a random bank
   order held to 9.12 cycles a batch, the top laid out again with the new
-  grid (T25 to T28), revision B's ECO (E4, E5), and the whole sign-off
-  runs B8, BB2, V6, V7 and VB2.
+  grid (T25 to T29), revision B's ECO (E4 to E6), and the whole sign-off
+  runs B8, BB2, V6 to V8 and VB2.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================================================
-Runs T25 to T28, E4, E5, B8, BB2, V6, V7 and VB2: the drain's east column
+Runs T25 to T29, E4 to E6, B8, BB2, V6 to V8, VB2: the drain's east column
 ==========================================================================
 
 1. A random bank order missed nine cycles
@@ -88,7 +88,7 @@ and the other figures of B7 and BB1.
 3. The top laid out again
 =========================
 
-The new netlist places and routes differently. Four layouts were made;
+The new netlist places and routes differently. Five layouts were made;
 the flow's figures are in the table below.
 
 * T25: the RTL of ``b0c82c5`` with the grid of ``d70097b``.
@@ -105,67 +105,72 @@ the flow's figures are in the table below.
 * T28: as T27, with a cut pitch of 0.06 um in the rail stacks and a slew
   margin of 15% (commit ``e102229``), for the two failures of V6 (section
   5).
+* T29: as T28, with two rows of cuts again in the stacks from M5 to M8
+  (commit ``a69f88b``), for the drop that failed V7 (section 5).
 
 .. table:: Top layouts on the new RTL (flow figures, slow corner)
 
-   ================================ ========= ========= ========= =========
-   Figure                           T25       T26       T27       T28
-   ================================ ========= ========= ========= =========
-   Global route overflow (tracks)   14        1         1         3
-   Detailed route violations        0         0         0         0
-   Setup slack (ps)                 +6.9      +17.1     +17.1     +29.0
-   Hold slack (ps)                  +14.3     +12.3     +12.3     +13.9
-   Bank pins over the slew limit    0         1         0         0
-   Cells (no fill, taps, banks)     130,962   128,199   128,199   125,577
-   ================================ ========= ========= ========= =========
+   ================================ ======= ======= ======= ======= =======
+   Figure                           T25     T26     T27     T28     T29
+   ================================ ======= ======= ======= ======= =======
+   Global route overflow (tracks)   14      1       1       3       3
+   Detailed route violations        0       0       0       0       0
+   Setup slack (ps)                 +6.9    +17.1   +17.1   +29.0   +18.4
+   Hold slack (ps)                  +14.3   +12.3   +12.3   +13.9   +11.5
+   Bank pins over the slew limit    0       1       0       0       0
+   Cells (no fill, taps, banks)     130,962 128,199 128,199 125,577 131,976
+   ================================ ======= ======= ======= ======= =======
 
-T28 was taken. Its three tracks of overflow lie on single gcell edges at
-M5 straps (M2 at x = 422.4 um, M4 at 488.0 um, M7 at 391.0 um), and
-detailed routing clears them. The grid change is the sixth attempt at the
-target of none. T25 to T28 show again that any change ahead of placement
-moves the setup slack by tens of ps: the worst paths are input port paths
-whose registers the tree clocks late, so that hold repair pads them (in
-T27, ``mrd_data[211]`` to ``u_response.g_data_place[1].line_q[211]``
-with eight hold buffers, +17.0 ps; in T28, ``mrd_data[115]`` to
-``line_q[115]``, +29.0 ps). The demand maps of T28 (``make
-top-route-map``) show the band under the M5 straps gone: north-south
-demand is over the open tracks in 0.47% of the strip's gcells against
+T29 was taken. Its three tracks of overflow lie on single east-west gcell
+edges next to the VDD M5 strap at x = 466.4 um (one on M2, two on M4), and
+detailed routing clears them. The change of the rail stacks is the sixth
+attempt at the target of none. T25 to T29 show again that any change ahead
+of placement moves the setup slack by tens of ps: the worst paths are input
+port paths whose registers the tree clocks late, so that hold repair pads
+them (in T27, ``mrd_data[211]`` to
+``u_response.g_data_place[1].line_q[211]`` with eight hold buffers,
++17.0 ps; in T29, ``treq_valid`` to ``u_ingress.skid_entry_n[422]``,
++18.4 ps). The slew pass took twelve bank inputs in T29, which all ended
+under 85% of their limits. The demand maps of T29 (``make
+top-route-map``) show the band under the M5 straps thinned: north-south
+demand is over the open tracks in 1.08% of the strip's gcells against
 1.36% in T22.
 
-.. image:: ../doc/img/route_t28_ew.png
+.. image:: ../doc/img/route_t29_ew.png
    :width: 640
-   :alt: east-west demand of T28's global route
+   :alt: east-west demand of T29's global route
 
-.. image:: ../doc/img/route_t28_ns.png
+.. image:: ../doc/img/route_t29_ns.png
    :width: 640
-   :alt: north-south demand of T28's global route
+   :alt: north-south demand of T29's global route
 
 .. code-block:: text
 
-   ew: gcells of the strip over 80% 18.95%, over 100% 1.63%, highest 208%
-   ns: gcells of the strip over 80% 3.30%, over 100% 0.47%, highest 178%
-   busiest cut x = 336.3 um: M2 994, M4 1174, M6 852, 3020 in all, 5320 tracks at the reserve (57%)
-   M7 over u_bank2 at y = 187.4 um: 558 wires, 2157 tracks (26%), busiest 5 um 48 of 78
+   ew: gcells of the strip over 80% 19.17%, over 100% 1.83%, highest 208%
+   ns: gcells of the strip over 80% 4.84%, over 100% 1.08%, highest 186%
+   busiest cut x = 341.4 um: M2 916, M4 1188, M6 866, 2970 in all, 5320 tracks at the reserve (56%)
+   M7 over u_bank2 at y = 187.4 um: 570 wires, 2157 tracks (26%), busiest 5 um 44 of 78
 
-Own checks on T28 with the bank of R5: floorplan and pins 20 of 20, scan
-shift through all 40 chains (245,839 bits, 8,413 shifts), four-state on
-the netlists, and flat timing FL5 met with setup +30.7 ps and hold
-+17.0 ps at SS and hold +9.2 ps at FF in the functional mode (the worst
-setup path lies inside a bank, as in FL4).
+Own checks on T29 with the bank of R5: floorplan and pins 21 of 21 (with
+the new item on via names), scan shift through all 40 chains (245,839
+bits, 8,413 shifts), four-state on the netlists, and flat timing FL5 met
+with setup +29.5 ps and hold +6.1 ps at SS and hold +9.2 ps at FF in the
+functional mode.
 
 4. Revision B
 =============
 
-The ECO of ``tools/hooks/revb_eco.tcl`` ran unchanged. On T27 (E4) it
-started 9.8 ps short at 952 ps and ended at +6.4 ps by the flow's timing
-with 71 of 134,896 instances touched. On T28 (E5, the one taken) it ended
-at +6.4 ps with 47 of 132,274 touched (3 added, 43 resized, 3 moved). The
-bank's revision B is E2 as before. Since the port budgets scale with the
-period, the input port paths that limit revision A lose only part of the
-48 ps.
+The ECO of ``tools/hooks/revb_eco.tcl`` ran unchanged on each layout. On
+T27 (E4) it started 9.8 ps short at 952 ps and ended at +6.4 ps by the
+flow's timing with 71 of 134,896 instances touched, and on T28 (E5) at
++6.4 ps with 47 of 132,274. On T29 (E6, the one taken) it ended at
++5.5 ps with 237 of 138,673 instances touched (23 added, 174 resized, 48
+moved), 0.17% against the bound of 4%. The bank's revision B is E2 as
+before. Since the port budgets scale with the period, the input port
+paths that limit revision A lose only part of the 48 ps.
 
-Flat timing of E5 with E2 met: +5.6 ps setup and +18.7 ps hold at SS,
-+9.2 ps hold at FF. Scan shift passed on E5's netlist.
+Flat timing of E6 with E2 met: +5.8 ps setup and +7.3 ps hold at SS,
++9.2 ps hold at FF. Scan shift passed on both revision B netlists.
 
 5. Whole sign-off runs of the top
 =================================
@@ -186,14 +191,55 @@ The GDS merge reads the top's layout and then the bank's GDS into one
 library, and cells of one name become one cell. Two of the top's new stack
 vias had the names of two of the bank's (``VIA_VIA34_1_2_58_52`` and
 ``VIA_VIA45_1_2_58_58``, generated from the same cut counts and pitches),
-with the top's 0.504 um M5 landing instead of the bank's, so the merged
-bank carried the top's shapes. A cut pitch of 0.06 um in the top's rail
-stacks gives them names of their own; T28's 24 via definitions share none
-with the bank's GDS, and ``signoff run --only lvs,electrical,ir`` on T28
-passed LVS (7 of 7). The slew: the flow read 233.3 ps at
-``u_bank5/scan_in[3]`` (87% of its limit), where sign-off read 268.6 ps,
-so the pass that mends bank inputs near their limit now takes pins within
-15%.
+and the second of them had the top's 0.504 um M5 landing instead of the
+bank's 0.12 um, so the merged bank carried the top's shapes. A cut pitch
+of 0.06 um in the top's rail stacks gives them names of their own, and
+the top's floorplan check now fails on a via that both levels define
+differently (it fails on T23's placed DEF and on its own damaged case).
+The slew: the flow read 233.3 ps at ``u_bank5/scan_in[3]`` (87% of its
+limit), where sign-off read 268.6 ps, so the pass that mends bank inputs
+near their limit now takes pins within 15%.
 
-V7, the whole run on T28, and VB2 on E5 had not ended at this record's
-commit.
+V7, on T28, passed LVS, the electrical checks and the timing, and was
+stopped after 42 minutes on the drop:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  ir           1 of 2 items passed, 2002 s
+           fail drop/VDD: 1.5819 % (at most 1.5), 11.1 mV at wire89169 (180.63, 246.51)
+
+The worst nodes were the strip's lowest rows: 17 cells over 1.5% in two
+clusters of repair buffers at x = 180 and 472 um, and the drop fell from
+11.1 mV at y = 246.5 um to 2.0 mV 10 um higher, while the worst bank node
+read 6.3 mV. The lowest rows draw their current up the M5 straps to the
+first VDD strap of M8, and the one-row stacks from M5 to M8 carry each
+strap's current for about 100 um2 of cells; the rail stacks carry only
+their own rail's. T29 therefore keeps the rail stacks and goes back to
+two rows from M5 to M8. A scratch run of ``--only drc`` on T28's GDS was
+stopped unfinished once V8's DRC ran on the same rail stacks.
+
+V8, on T29 after B8 (``signoff run signoff/occ_validator.toml -j 8
+--record``, 93 minutes), ends in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   slew/func/SS: 0 pins over; worst u_bank7/op_data[271] 0.2418 ns (at most 0.2763)
+   PASS  ir           drop/VDD: 1.2561 % (at most 1.5), 8.79 mV at load_slew68447 (321.624, 247.05)
+                      drop/VSS: 1.2144 % (at most 1.5), 8.5 mV at clkbuf_0_u_spine__0003_ (311.418, 280.8)
+   PASS  slack        setup/func/SS: 0.02542 ns, treq_data[40] to u_ingress.skid_entry_n[610]$_DFFE_PP_/D
+                      min_period/func/SS: 0.030738 ns, u_bank0/clk
+   PASS  drc          3 of 3 items passed, 5548 s
+   PASS  goals        bench_random_order_commit_interval_cycles: 9 (at most 9)
+   figures: ... synth_cells=43772 ... power_mw=458.98 period_ns=1 setup_slack_ns=0.02542 hold_slack_ns=0.011316
+   SIGNOFF PASS occ_validator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's drop still peaks in the strip's lowest rows (8.8 mV, 1.26%),
+where V7 read 11.1 mV with one row of cuts from M5 to M8. The targets
+script on V8, B8 and FL5 gives an SLVT share of 11.9% at the top and 4.1%
+in all, both levels' drops added 1.88% VDD and 1.78% VSS against 2.5%,
+and the bank's tree skew (35.3 ps) and the skew over every register of
+both levels (78.6 ps at SS, 43.3 ps at FF) still over their 30 ps.
+
+VB2, the whole run on E6, had not ended at this record's commit.

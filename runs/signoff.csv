@@ -35,22 +35,23 @@ occ_bank_revb,timed_endpoints,39282
 occ_bank_revb,wire_length_um,304233
 occ_validator,bench_commit_interval_cycles,9
 occ_validator,bench_commit_interval_under_mrq_stall_cycles,9
-occ_validator,bench_cycles,4295
+occ_validator,bench_cycles,6487
+occ_validator,bench_random_order_commit_interval_cycles,9
 occ_validator,bench_single_bank_commit_interval_cycles,39.05
-occ_validator,cell_area_um2,17745.1
+occ_validator,cell_area_um2,18304.7
 occ_validator,core_area_um2,252888
 occ_validator,die_area_um2,252888
 occ_validator,excepted_endpoints,498
 occ_validator,exceptions,23
-occ_validator,hold_slack_ns,0.014273
+occ_validator,hold_slack_ns,0.011316
 occ_validator,max_delays_ns,16
 occ_validator,multicycles,19
 occ_validator,period_ns,1
-occ_validator,power_mw,445.539
-occ_validator,setup_slack_ns,0.044033
-occ_validator,synth_cells,43177
-occ_validator,timed_endpoints,96898
-occ_validator,wire_length_um,2.40144e+06
+occ_validator,power_mw,458.982
+occ_validator,setup_slack_ns,0.02542
+occ_validator,synth_cells,43772
+occ_validator,timed_endpoints,96902
+occ_validator,wire_length_um,2.38782e+06
 occ_validator_revb,bench_commit_interval_cycles,9
 occ_validator_revb,bench_commit_interval_under_mrq_stall_cycles,9
 occ_validator_revb,bench_cycles,4295
