@@ -430,18 +430,18 @@ fixes are in ``runs/r10_top_clock_route.rst``,
 
 .. table:: Routed runs
 
-   ================================ ========= ========= ========= ========= =========
-   Figure                           T9        T12       T13       T18       T21
-   ================================ ========= ========= ========= ========= =========
-   Bank views                       R2        R2        R3        R4        R4
-   Global route overflow (tracks)   56        4         118       5         22
-   Detailed route violations        0         0         0         0         0
-   Setup WNS, SS (ps)               -18.8     met       met       met       met
-   Hold (ps)                        -1.4      +3.7      +3.2      +10.7     +14.7
-   Slew and load lines broken       456       578       84        0         0
-   Cells                                      113,403   103,127   127,009   124,747
-   SLVT share                                 6.1%      4.5%      10.3%     9.5%
-   ================================ ========= ========= ========= ========= =========
+   ================================ ========= ========= ========= ========= ========= =========
+   Figure                           T9        T12       T13       T18       T21       T29
+   ================================ ========= ========= ========= ========= ========= =========
+   Bank views                       R2        R2        R3        R4        R4        R5
+   Global route overflow (tracks)   56        4         118       5         22        3
+   Detailed route violations        0         0         0         0         0         0
+   Setup WNS, SS (ps)               -18.8     met       met       met       met       met
+   Hold (ps)                        -1.4      +3.7      +3.2      +10.7     +14.7     +11.5
+   Slew and load lines broken       456       578       84        0         0         0
+   Cells                                      113,403   103,127   127,009   124,747   131,976
+   SLVT share                                 6.1%      4.5%      10.3%     9.5%      11.9%
+   ================================ ========= ========= ========= ========= ========= =========
 
 The first whole sign-off run V1, on T13, failed structure, crossings,
 electrical, hold at one scan input, and the static drop (5.16%), and was
@@ -449,12 +449,16 @@ stopped in DRC. On T18 the checks run with ``--only`` are listed in
 ``runs/r11_top_signoff.rst``.
 
 After the stock repair on the routes, a second pass
-(``flow/occ_validator/eco_slew.tcl``) takes every bank input within 5% of
-its slew limit or over it. A south bank's input is reached along the
-channels between the banks, where no repeater can stand, so the pass
-gives a buffer driver the 16-finger buffer of its threshold voltage (the
-24-finger one in a second round) and routes the net again from the
-global route up. The whole sign-off run V5 on T21 ended in SIGNOFF PASS.
+(``flow/occ_validator/eco_slew.tcl``) takes every bank input within 15% of
+its slew limit or over it, since sign-off read up to 15% more than the
+flow at these pins (run V6). A south bank's input is reached over the
+north bank or along the channels between the banks, where no repeater
+can stand, so the pass gives a buffer driver the 16-finger buffer of its
+threshold voltage (the 24-finger one in a second round), moves a
+24-finger driver that still misses over its pin's column in a third, and
+routes the net again from the global route up. The whole sign-off run V5
+on T21 ended in SIGNOFF PASS, and so does V8 on T29, the top on the RTL of
+``b0c82c5`` (``runs/r16_drain_turns.rst``).
 
 
 10. Revision B
@@ -481,16 +485,20 @@ revision A's repair on the routes, in the stock flow's variant ``revb``:
 Revision B has a sign-off configuration for each level with revision A's
 limits and supply bumps, a frozen table that holds ports, logic, clock
 tree, pins, pin order and outline to revision A's final layout, and a goal
-on the period. Its figures are in ``runs/r14_revision_b.rst``.
+on the period. Its figures are in ``runs/r14_revision_b.rst`` and, for
+the layout of T29, ``runs/r16_drain_turns.rst``.
 
 .. table:: Revision B against revision A (flow timing at SS)
 
    ================================ ============ ============ ============ ============
-   Figure                           bank A (R5)  bank B (E2)  top A (T22)  top B (E3)
+   Figure                           bank A (R5)  bank B (E2)  top A (T29)  top B (E6)
    ================================ ============ ============ ============ ============
    clk period (ps)                  1000         952          1000         952
-   Setup WNS before the ECO (ps)                 -17.2                     -3.4
-   Setup WNS after (ps)             +30.8        +5.9         +43.3        +5.9
-   Hold (ps)                        +8.2         +8.2         +14.7        +14.7
-   Instances touched                             29 (0.09%)                54 (0.04%)
+   Setup WNS before the ECO (ps)                 -17.2                     -18.2
+   Setup WNS after (ps)             +30.8        +5.9         +18.4        +5.5
+   Hold (ps)                        +8.2         +8.2         +11.5        +11.5
+   Instances touched                             29 (0.09%)                237 (0.17%)
    ================================ ============ ============ ============ ============
+
+On the layout of T21 the top's ECO (E3) had started 3.4 ps short and
+touched 54 instances (``runs/r14_revision_b.rst``).

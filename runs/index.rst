@@ -118,6 +118,8 @@ timing run and has no row.
    V7  e102229 occ_validator sign-off   met   0       met   3        n/a 125,577
    T29 a69f88b occ_validator GDS        met   0       +11.5 3        0   131,976
    E6  a69f88b occ_validator ECO        +5.5  0       +11.5          0   131,999
+   V8  a69f88b occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   VB2 a69f88b occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:

@@ -163,8 +163,8 @@ functional mode.
 The ECO of ``tools/hooks/revb_eco.tcl`` ran unchanged on each layout. On
 T27 (E4) it started 9.8 ps short at 952 ps and ended at +6.4 ps by the
 flow's timing with 71 of 134,896 instances touched, and on T28 (E5) at
-+6.4 ps with 47 of 132,274. On T29 (E6, the one taken) it ended at
-+5.5 ps with 237 of 138,673 instances touched (23 added, 174 resized, 48
++6.4 ps with 47 of 132,274. On T29 (E6, the one taken) it started
+18.2 ps short and ended at +5.5 ps with 237 of 138,673 instances touched (23 added, 174 resized, 48
 moved), 0.17% against the bound of 4%. The bank's revision B is E2 as
 before. Since the port budgets scale with the period, the input port
 paths that limit revision A lose only part of the 48 ps.
@@ -242,4 +242,23 @@ in all, both levels' drops added 1.88% VDD and 1.78% VSS against 2.5%,
 and the bank's tree skew (35.3 ps) and the skew over every register of
 both levels (78.6 ps at SS, 43.3 ps at FF) still over their 30 ps.
 
-VB2, the whole run on E6, had not ended at this record's commit.
+VB2, on E6 after BB2 (``signoff run signoff/occ_validator_revb.toml -j 8
+--record``, 98 minutes, beside a CI run on a clean clone), ends in SIGNOFF
+PASS:
+
+.. code-block:: text
+
+   PASS  frozen       ports 0 changes, logic 0 changes, clock_tree 0 changes
+   PASS  ir           drop/VDD: 1.3196 % (at most 1.5), 9.24 mV at load_slew68447 (321.624, 247.05)
+   PASS  slack        setup/func/SS: 0.011308 ns, mwr_ready to u_drain.gather_line[152]$_DFFE_PP_/D
+   PASS  goals        period_ns: 0.952 (at most 0.9524)
+   figures: ... power_mw=476.96 period_ns=0.952 setup_slack_ns=0.011308 hold_slack_ns=0.011315
+   SIGNOFF PASS occ_validator_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The targets script on VB2, BB2 and E6's flat run gives both levels' drops
+added 1.97% VDD and 1.86% VSS against 2.5%, an SLVT share of 12.0% at the
+top, and the two skew targets missed as at revision A.
+
+Not run: a clean-clone rebuild of this commit with ``make``; the bank's
+mutants beyond its whole runs; any layout run with ``--seed`` for other
+DRC windows.

@@ -54,19 +54,20 @@ occ_validator,timed_endpoints,96902
 occ_validator,wire_length_um,2.38782e+06
 occ_validator_revb,bench_commit_interval_cycles,9
 occ_validator_revb,bench_commit_interval_under_mrq_stall_cycles,9
-occ_validator_revb,bench_cycles,4295
+occ_validator_revb,bench_cycles,6487
+occ_validator_revb,bench_random_order_commit_interval_cycles,9
 occ_validator_revb,bench_single_bank_commit_interval_cycles,39.05
-occ_validator_revb,cell_area_um2,17746.9
+occ_validator_revb,cell_area_um2,18309
 occ_validator_revb,core_area_um2,252888
 occ_validator_revb,die_area_um2,252888
 occ_validator_revb,excepted_endpoints,498
 occ_validator_revb,exceptions,23
-occ_validator_revb,hold_slack_ns,0.014273
+occ_validator_revb,hold_slack_ns,0.011315
 occ_validator_revb,max_delays_ns,15.952
 occ_validator_revb,multicycles,19
 occ_validator_revb,period_ns,0.952
-occ_validator_revb,power_mw,462.839
-occ_validator_revb,setup_slack_ns,0.011966
-occ_validator_revb,synth_cells,43177
-occ_validator_revb,timed_endpoints,96898
-occ_validator_revb,wire_length_um,2.40146e+06
+occ_validator_revb,power_mw,476.96
+occ_validator_revb,setup_slack_ns,0.011308
+occ_validator_revb,synth_cells,43772
+occ_validator_revb,timed_endpoints,96902
+occ_validator_revb,wire_length_um,2.38795e+06
