@@ -24,3 +24,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 138.024 x 115.56 um, 54% utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max    = 15951

@@ -59,3 +59,8 @@ load_ff   = 4
 [[goal]]
 figure = "bench_commit_interval_cycles"
 max    = 9.0
+
+# Outline at RTL freeze: 711.18 x 355.59 um, 2:1 around two rows of four banks
+[[goal]]
+figure = "die_area_um2"
+max    = 252889
