@@ -171,9 +171,9 @@ endef
 BANK_EQ       = $(BANK_BUILD)/eqcheck
 BANK_EQ_FINAL = $(BANK_BUILD)/eqcheck_final
 
-.PHONY: eqcheck-occ_bank eqcheck-final-occ_bank
-eqcheck-occ_bank: $(BANK_EQ)/passed
-eqcheck-final-occ_bank: $(BANK_EQ_FINAL)/passed
+.PHONY: equivalence-occ_bank equivalence-final-occ_bank
+equivalence-occ_bank: $(BANK_EQ)/passed
+equivalence-final-occ_bank: $(BANK_EQ_FINAL)/passed
 
 $(BANK_BUILD)/eqcheck.stamp: $(BANK_BUILD)/placed.def flow-always
 	$(call stage_stamp,$(shell $(EQ_EXE) --version 2>&1 | head -1) $(BANK_RTL),\
