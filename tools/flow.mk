@@ -317,11 +317,17 @@ $(BANK_VIEWS)/$(BANK_TOP).lef: $(BANK_BUILD)/views.stamp
 # ---- Picture ---------------------------------------------------------------
 # OpenROAD draws the routed DEF; PICTURE_AREA="x0 y0 x1 y1" zooms in.
 .PHONY: picture-occ_bank
-picture-occ_bank: $(BANK_FINAL)/$(BANK_TOP).def
-	mkdir -p $(BANK_BUILD)/pictures
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(BANK_BUILD)/pictures/final.png \
+picture-occ_bank: $(BANK_FINAL)/$(BANK_TOP).png
+
+# $(call bank_picture,def,png)
+define bank_picture
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -threads $(FLOW_CORES) flow/occ_bank/picture.tcl \
-	  > $(BANK_BUILD)/pictures/final.log 2>&1 || { tail $(BANK_BUILD)/pictures/final.log; exit 1; }
+	  > $(2).log 2>&1 || { tail $(2).log; exit 1; }
+endef
+
+$(BANK_FINAL)/$(BANK_TOP).png: $(BANK_FINAL)/$(BANK_TOP).def flow/occ_bank/picture.tcl
+	$(call bank_picture,$<,$@)
 
 # ---- Sign-off --------------------------------------------------------------
 # Every check of the bank, both modes. SIGNOFF_ONLY narrows a run between

@@ -154,6 +154,9 @@ $(TOPB_FINAL)/$(TOP_NAME).png: $(TOPB_FINAL)/$(TOP_NAME).def $(TOP_FLOW)/picture
 		RUN_SCRIPT=$(abspath $(TOP_FLOW)/picture.tcl) RUN_LOG_NAME_STEM=6_picture \
 		PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
+$(BANKB_FINAL)/$(BANK_TOP).png: $(BANKB_FINAL)/$(BANK_TOP).def flow/occ_bank/picture.tcl
+	$(call bank_picture,$<,$@)
+
 # Views for chip integration, as for revision A: one corner a session, from
 # the revision B constraints without driving cells, with the bank's
 # revision B views.
