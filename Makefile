@@ -29,8 +29,8 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS): $(BANK_LEF) ;
 # Every result that the checkout can rebuild: both levels to GDS, the
 # bank's final netlist proved equal to its RTL, the pictures and the views
 # that chip integration takes.
-all: gds-occ_bank eqcheck-final-occ_bank views-occ_bank top-report top-congestion top-picture top-route-map \
-     top-gds top-final-picture handoff revb handoff-revb
+all: gds-occ_bank equivalence-final-occ_bank views-occ_bank top-report top-congestion top-picture top-route-map \
+     top-gds top-final-picture handoff revb handoff-revb pictures
 
 # ---- Hand-off views ----------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
@@ -51,6 +51,22 @@ handoff: gds-occ_bank views-occ_bank top-gds top-views
 	   $(TOP_VIEWS)/occ_validator.lef $(TOP_VIEWS)/occ_validator_*.lib $(HANDOFF)/occ_validator/
 	cp constraints/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF)/occ_validator/
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# ---- Layout pictures ---------------------------------------------------------
+# The final layout of each level and revision, drawn from its DEF, and the
+# small copies of them that the documents show.
+PICTURES = doc/img/occ_bank_routed.png doc/img/occ_bank_revb_routed.png \
+           doc/img/occ_validator_routed.png doc/img/occ_validator_revb_routed.png
+
+.PHONY: pictures
+pictures: $(PICTURES)
+
+doc/img/occ_bank_routed.png: $(BANK_FINAL)/$(BANK_TOP).png
+doc/img/occ_bank_revb_routed.png: $(BANKB_FINAL)/$(BANK_TOP).png
+doc/img/occ_validator_routed.png: $(TOP_FINAL)/$(TOP_NAME).png
+doc/img/occ_validator_revb_routed.png: $(TOPB_FINAL)/$(TOP_NAME).png
+$(PICTURES):
+	convert $< -strip -resize 1280x -colors 256 $@
 
 # The test command of the README and of CI.
 test: ci
@@ -93,7 +109,7 @@ check-cases:
 fourstate: four-state four-state-fail-case
 
 # ---- Continuous integration --------------------------------------------------
-ci: bench fourstate place-occ_bank eqcheck-occ_bank early check-floorplan
+ci: bench fourstate place-occ_bank equivalence-occ_bank early check-floorplan
 
 # ---- Sign-off of every level ---------------------------------------------------
 # The bank's whole run comes first, since the top's run asks for it. The

@@ -84,12 +84,12 @@ for the top level. The bank's synthesis and placement were rebuilt from
 them and gave the same placed database, so no later stage was redone.
 
 After the last edits of comments and stamps, ``make views-occ_bank
-eqcheck-final-occ_bank`` rebuilt the bank from the floorplan on in
+equivalence-final-occ_bank`` (the target's present name) rebuilt the bank from the floorplan on in
 2 minutes 20 seconds and gave the same DEF, LEF and Liberty views, byte for
 byte. The GDS was streamed again and not compared.
 
 The final netlist of each run was proved equal to the RTL by
-``make eqcheck-final-occ_bank`` (25 s and 15 s), with ``scan_en`` held low,
+``make equivalence-final-occ_bank`` (25 s and 15 s), with ``scan_en`` held low,
 the scan outputs left out and the 40,000 fill and decap cells dropped.
 
 Not checked: metal fill (the sign-off decks do not ask for density on this
