@@ -245,7 +245,9 @@ foreach clock $clock_names {
       if {[get_property [get_property $pin instance] ref_name] in $flat(memory_cells)} continue
       set group [place_of [get_full_name $pin] $flat(banks)]
       set ideal [expr {$flat(top_clock) eq "ideal" && $group eq "top"}]
-      lappend times($clock,$group,flop) [arrival $pin $edge $clock $ideal]
+      set value [arrival $pin $edge $clock $ideal]
+      lappend times($clock,$group,flop) $value
+      set latency($clock,[get_full_name $pin]) $value
     }
   }
   foreach pin $memory_pins {
@@ -253,7 +255,9 @@ foreach clock $clock_names {
     if {$clock ni $clocks} continue
     set group [place_of [get_full_name $pin] $flat(banks)]
     set ideal [expr {$flat(top_clock) eq "ideal" && $group eq "top"}]
-    lappend times($clock,$group,memory) [arrival $pin rise $clock $ideal]
+    set value [arrival $pin rise $clock $ideal]
+    lappend times($clock,$group,memory) $value
+    set latency($clock,[get_full_name $pin]) $value
   }
 }
 
@@ -277,6 +281,53 @@ foreach clock $clock_names {
   set figures($clock,bank) [summary $bank_times]
   set figures($clock,all)  [summary [concat $top_times $bank_times]]
 }
+
+# ---- Bank clock pins and port registers ------------------------------------
+# The top's arrival at each copy's clock pin is taken at the loads of the
+# copy's clk net, the first cells of the bank's own tree.
+foreach bank $flat(banks) {
+  set found {}
+  foreach pin [get_pins -of_objects [get_nets $bank/clk]] {
+    if {[string match $bank/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      lappend found [arrival $pin rise clk [expr {$flat(top_clock) eq "ideal"}]]
+    }
+  }
+  if {![llength $found]} { error "no loads on $bank/clk" }
+  set figures(clk,pin,$bank) [summary $found]
+}
+
+# Port registers, as the port budgets of the constraints count them: the clk
+# registers that capture a path from a transport or memory input, or launch
+# one to a transport or memory output. Scan and reset ports are left out. The
+# stand-in top of the wrapper check has none of these ports and no figures.
+set port_names {treq_valid treq_data treq_ready trsp_valid trsp_data trsp_ready mrd_valid mrd_data mrd_ready
+                mwr_valid mwr_data mwr_ready mrq_valid mrq_addr mrq_tag mrq_ready}
+set port_inputs  {}
+set port_outputs {}
+foreach port [get_ports *] {
+  if {[regsub {\[\d+\]$} [get_full_name $port] {}] ni $port_names} continue
+  if {[get_property $port direction] eq "input"} { lappend port_inputs $port } else { lappend port_outputs $port }
+}
+foreach group $groups { set port_times($group) {} }
+if {[llength $port_inputs] || [llength $port_outputs]} {
+  set port_registers {}
+  foreach pin [get_fanout -from $port_inputs -endpoints_only] {
+    if {[get_property $pin is_port]} continue
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $other is_register_clock]} { dict set port_registers [get_full_name $other] 1 }
+    }
+  }
+  foreach pin [get_fanin -to $port_outputs -startpoints_only] {
+    if {![get_property $pin is_port] && [get_property $pin is_register_clock]} { dict set port_registers [get_full_name $pin] 1 }
+  }
+  dict for {pin _} $port_registers {
+    if {![info exists latency(clk,$pin)]} { error "port register $pin has no measured clk arrival" }
+    lappend port_times([place_of $pin $flat(banks)]) $latency(clk,$pin)
+  }
+  if {![llength $port_times(top)]} { error "no port register of the top was found" }
+}
+set figures(clk,port) [summary [concat {*}[lmap group $groups { set port_times($group) }]]]
+foreach group $groups { set figures(clk,port,$group) [summary $port_times($group)] }
 
 # ---- Paths inside and across the banks -------------------------------------
 # Register to register, by where the path starts and ends. Paths from or to
@@ -354,6 +405,19 @@ foreach clock $clock_names {
     puts $output [format "  %-8s %-10s %-7s %7d %10s %10s %10s %10s" $clock $set both $count [ps $low] [ps $high] [ps $spread] [ps $mean]]
   }
 }
+puts $output ""
+puts $output "Clock arrival of clk at each bank copy's clock pin and at the port registers (ps)"
+puts $output [format "  %-18s %7s %10s %10s" set pins min max]
+foreach bank $flat(banks) {
+  lassign $figures(clk,pin,$bank) low high spread count
+  puts $output [format "  %-18s %7d %10s %10s" "$bank clock pin" $count [ps $low] [ps $high]]
+}
+foreach group [concat all $groups] {
+  set found [expr {$group eq "all" ? $figures(clk,port) : $figures(clk,port,$group)}]
+  if {![llength $found]} continue
+  lassign $found low high spread count
+  puts $output [format "  %-18s %7d %10s %10s" "port registers $group" $count [ps $low] [ps $high]]
+}
 if {$flat(top_clock) eq "ideal"} {
   puts $output ""
   puts $output "The top's clocks are ideal, so its registers show the ideal arrival of 0 ps,"
@@ -391,9 +455,27 @@ proc spread {found} {
 
 set entries {}
 foreach clock $clock_names {
-  lappend entries [format {    "%s": {"top_latency_ps": %s, "bank_latency_ps": %s, "all_latency_ps": %s, "top_skew_ps": %s, "bank_skew_ps": %s, "all_skew_ps": %s}} \
+  set copies {}
+  foreach bank $flat(banks) {
+    set found [summary [concat $times($clock,$bank,flop) $times($clock,$bank,memory)]]
+    if {[llength $found]} { lappend copies [format {"%s": %s} $bank [pair $found]] }
+  }
+  set pins {}
+  set ports null
+  if {$clock eq "clk"} {
+    foreach bank $flat(banks) { lappend pins [format {"%s": %s} $bank [pair $figures(clk,pin,$bank)]] }
+    if {[llength $figures(clk,port)]} {
+      set ports [format {{"count": %d, "all": %s, %s}} [lindex $figures(clk,port) 3] [pair $figures(clk,port)] \
+        [join [lmap group $groups { format {"%s": %s} $group [pair $figures(clk,port,$group)] }] {, }]]
+    }
+  }
+  lappend entries [format {    "%s": {"top_latency_ps": %s, "bank_latency_ps": %s, "all_latency_ps": %s, "top_skew_ps": %s, "bank_skew_ps": %s, "all_skew_ps": %s,
+      "copy_latency_ps": {%s},
+      "copy_pin_latency_ps": {%s},
+      "port_register_latency_ps": %s}} \
     $clock [pair $figures($clock,top)] [pair $figures($clock,bank)] [pair $figures($clock,all)] \
-    [spread $figures($clock,top)] [spread $figures($clock,bank)] [spread $figures($clock,all)]]
+    [spread $figures($clock,top)] [spread $figures($clock,bank)] [spread $figures($clock,all)] \
+    [join $copies {, }] [join $pins {, }] $ports]
 }
 set output [open $flat(json).new w]
 puts $output "{"
