@@ -16,7 +16,8 @@ or the reason for none, and the test or run that covers it. A second
 reading of the plan added the findings numbered S1 to S3, and a reading of
 the changes made during implementation (the clock tree, the south margin,
 the drain stages, the bank's output loads and the supply mesh) added C1
-and C2; it found no fault in the drain stages. A covering test
+and C2; it found no fault in the drain stages. A reading of the tree at
+the outline's entry into the limits added C3 to C6. A covering test
 or run that does not exist yet is marked open.
 
 2. Findings
@@ -106,6 +107,25 @@ The findings and their resolution are listed below.
         last piece into a south bank is 130 um with no               spare (bank implementation datasheet, 6.2).    SS across the edge)
         buffer (153 ps, not 74) and the 1 ns tree costs
         port paths about 100 ps of variation.
+   C3   The top Makefile defined and listed make targets   minor     Targets renamed equivalence-occ_bank and       git grep outside tools/ for the four
+        named after the equivalence tool, and a run record           equivalence-final-occ_bank; the tool's         tools' names finds none (commit 33bd03d)
+        quoted them, so the tool's name stood outside                commands stay in tools/flow.mk, and the run
+        tools/.                                                      record uses the new names.
+   C4   The README showed the top of T28 while T29 is      minor     make pictures draws the final layout of each   make pictures (part of make)
+        signed off, and no picture of the bank's layout              level and revision from its DEF and writes the
+        was committed.                                               small copies in doc/img; the README shows T29
+                                                                     and R5.
+   C5   The top routes to 131,976 cells from 43,772, and   major     Added cells counted by cause on T29: 33,887    run record r17 (layout T29, no new
+        its worst setup paths are input port paths behind            hold buffers, most on scan paths across leaves layout); fixes open
+        up to eight hold buffers; the cause of the added             (17,028) and input ports (10,176). Fixes named
+        cells was not counted.                                       per class (lockup or falling-edge retiming
+                                                                     across leaves, input delays that follow the
+                                                                     tree, a top tree balanced to the bank's
+                                                                     insertion); not tried.
+   C6   The pending rows for the two skew misses gave the  minor     Each row names the section of the bank's       signoff/pending; targets script
+        30 ps target without saying which registers it is            datasheet that derives its bound: 8.1 for the
+        derived for.                                                 bank's tree, 6.2 for the partition budget
+                                                                     across the edge.
    ==== ================================================== ========= ============================================== ========================================
 
 The strip of R1 was later re-derived from the demand measured after the
