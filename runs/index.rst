@@ -28,7 +28,10 @@ on T19. V4 is the top's first whole sign-off run that ended. B6 is the
 bank's whole run on its GDS file as streamed again from R4 (the bank's
 inputs in ``a0d447a`` are those of ``1ad42c3``), and V5 the
 top's whole run after it, the first to end in SIGNOFF PASS; FL3 (T21 and
-R4) is a flat timing run and has no row. R5 and T22 are R4 and T21 built
+R4) is a flat timing run and has no row. B9, V9, BB3 and VB3 are the whole runs of
+both levels and revisions on the same layouts (R5, T29, E2, E6) with the
+outline in the limits as a goal on die area; r17 counts the added cells
+of T29 and makes no layout. R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -120,6 +123,10 @@ timing run and has no row.
    E6  a69f88b occ_validator ECO        +5.5  0       +11.5          0   131,999
    V8  a69f88b occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
    VB2 a69f88b occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
+   B9  9c1198d occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V9  dc234b3 occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   BB3 dc234b3 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
+   VB3 dc234b3 occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -161,3 +168,6 @@ The records:
   order held to 9.12 cycles a batch, the top laid out again with the new
   grid (T25 to T29), revision B's ECO (E4 to E6), and the whole sign-off
   runs B8, BB2, V6 to V8 and VB2.
+* ``r17_added_cells.rst``: the top's added cells of T29 counted by cause,
+  the clock arrival at each bank copy, and the change that would remove
+  each large class of hold buffers.
