@@ -245,3 +245,56 @@ top-early-synth: $(TOP_NETLIST)
 		--early $(TOP_NETLIST) --out $(TOP_BUILD)/early_synth
 
 FORCE:
+
+# ---- Added cells of the top ------------------------------------------------
+# The cells that the layout added to the synthesized top, counted by stage,
+# by the net behind each repair buffer and by the path behind each hold
+# buffer, with the clock arrivals of flat timing. One tool run at a time.
+# ADDED_SPEF names the folder of sign-off's SS.spef and FF.spef.
+ADDED_OUT     ?= $(TOP_BUILD)/added_cells
+ADDED_SPEF    ?= build/signoff/$(TOP_NAME)/parasitics
+ADDED_THREADS ?= 4
+ADDED_STAGES  := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_route_routed 5_route 6_final
+ADDED_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(BANK_LEF)
+ADDED_BANK_slow := $(BANK_LIB_SLOW)
+ADDED_BANK_fast := $(BANK_LIB_FAST)
+
+# The sequential libraries are flat timing's run-time copies, which time the
+# clock gates as sign-off does.
+# $(call added_libs,slow or fast,SS or FF)
+added_libs = $(foreach vt,RVT LVT SLVT,\
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+               $(ADDED_OUT)/flat/liberty/$(1)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz) $(ADDED_BANK_$(1))
+
+# $(call added_run,log,variables)
+added_run = env $(2) $(LAYPNR) -exit -no_splash -threads $(ADDED_THREADS) $(TOP_FLOW)/added_cells.tcl \
+  > $(ADDED_OUT)/$(1).log 2>&1 || { tail -20 $(ADDED_OUT)/$(1).log; exit 1; }
+
+# $(call added_timing,slow or fast,func or shift,SS or FF,classes)
+added_timing = $(call added_run,$(1)_$(2),ADDED_STEP=timing ADDED_OUT=$(ADDED_OUT) ADDED_CORNER=$(1) \
+  ADDED_MODE=$(2) ADDED_NETLIST=$(TOP_FINAL)/$(TOP_NAME).v ADDED_SPEF=$(ADDED_SPEF)/$(3).spef \
+  ADDED_ROOT=$(CURDIR) ADDED_LIBS="$(call added_libs,$(1),$(3))" ADDED_CLASSES=$(4))
+
+ADDED_PYTHON = python3 $(TOP_FLOW)/added_cells.py --folder $(ADDED_OUT) \
+  --synthesis $(TOP_RESULTS)/1_2_yosys.v --final-def $(TOP_FINAL)/$(TOP_NAME).def
+
+.PHONY: top-added-cells
+top-added-cells: $(TOP_FINAL)/$(TOP_NAME).def
+	rm -rf $(ADDED_OUT)
+	mkdir -p $(ADDED_OUT)
+	$(MAKE) --no-print-directory -f tools/flat.mk flat-timing FLAT_OUT=$(ADDED_OUT)/flat FLAT_THREADS=$(ADDED_THREADS)
+	for stage in $(ADDED_STAGES); do \
+	  $(call added_run,stage_$$stage,ADDED_STEP=cells ADDED_DB=$(TOP_RESULTS)/$$stage.odb \
+	    ADDED_OUT=$(ADDED_OUT)/stage_$$stage.txt); \
+	done
+	$(call added_run,final_cells,ADDED_STEP=cells ADDED_PINS=1 ADDED_DEF=$< ADDED_LEFS="$(ADDED_LEFS)" \
+	  ADDED_OUT=$(ADDED_OUT)/final_cells.txt)
+	$(call added_timing,fast,func,FF,)
+	$(call added_timing,fast,shift,FF,)
+	$(ADDED_PYTHON) classes
+	$(call added_timing,slow,func,SS,$(ADDED_OUT)/hold_classes.txt)
+	$(ADDED_PYTHON) summary --flat $(ADDED_OUT)/flat
