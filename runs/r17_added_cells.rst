@@ -339,9 +339,10 @@ components. Its summary begins:
 The whole count, flat timing included, took 3.6 minutes with 4 threads,
 one run at a time.
 
-The count has no make target yet: the scripts are committed, but the
-sequence of runs that calls them is not in the make include, so a rebuild
-of these figures by ``make`` is open.
+``make top-added-cells ADDED_SPEF=FOLDER`` runs the whole count, where
+FOLDER holds sign-off's ``SS.spef`` and ``FF.spef`` of the layout (by
+default the top's last sign-off run). It is not part of ``make``, since it
+reads a sign-off run's parasitics.
 
 7. Not checked
 ==============
