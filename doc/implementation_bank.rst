@@ -34,6 +34,9 @@ run rebuilds from the committed RTL with the make targets of the flow
    F1, F2 whole sign-off runs of R1 and R2             commit ``bef195e``
    ====== ============================================ ========================
 
+Later runs, among them the layout R5 and its whole sign-off run B9, are
+listed in ``runs/index.rst``.
+
 2. Outline
 ==========
 
@@ -146,26 +149,27 @@ end 1.08 um before each macro.
 4. Pins
 =======
 
-The pin plan is listed below. Pins alternate between M5 and M3 from one
+The pin plan is listed below, with the spans of the pin shapes in the
+bank's LEF view of layout R5. Pins alternate between M5 and M3 from one
 place to the next, and each bus is in ascending bit order. The corners keep
 2 um free, and ``clk`` stands on M5 at the middle of the north edge
 (x = 69.036 um).
 
-.. table:: Pin plan
+.. table:: Pin plan (LEF view of R5)
 
-   ======= ====================================================== ============ =====
-   Edge    Ports, west to east                                    x (um)       Pins
-   ======= ====================================================== ============ =====
-   north   ``rst_n bank_id scan_en test_mode scan_in scan_out``   2.0 - 68.5   759
+   ======= ====================================================== ================ =====
+   Edge    Ports, west to east                                    x (um)           Pins
+   ======= ====================================================== ================ =====
+   north   ``rst_n bank_id scan_en test_mode scan_in scan_out``   2.02 to 68.47    759
            ``dec_ vote_ res_ rel_valid cr_ clr_busy``
            ``op_valid op_kind op_batch op_last op_mask``
            ``op_stripe op_line op_addr op_data``
-   north   ``clk``                                                69.036       1
-   north   ``drn_valid drn_batch drn_addr drn_data drn_credit``   69.5 - 136.0 560
+   north   ``clk``                                                69.036           1
+   north   ``drn_valid drn_batch drn_addr drn_data drn_credit``   69.55 to 135.99  560
            ``acc_valid``, then ``drn_south acc_south``
-   south   ``sin_valid sin_batch sin_addr sin_data sin_credit``   69.5 - 136.0 558
+   south   ``sin_valid sin_batch sin_addr sin_data sin_credit``   69.55 to 135.74  558
            ``sacc_valid``
-   ======= ====================================================== ============ =====
+   ======= ====================================================== ================ =====
 
 Each south pin has the x and layer of its north partner: ``sin_valid`` under
 ``drn_valid``, ``sin_batch``, ``sin_addr`` and ``sin_data`` under the drain
@@ -309,7 +313,9 @@ into four upright strips of equal flop count, and each chain runs down the
 west half of its strip and back up the east half in bands of 3 um, from
 ``scan_in[k]`` to ``scan_out[k]``. The scan flop has only QN, so each stage
 inverts the shifted bit. Run P1 has 2,220, 2,220, 2,220 and 2,221 flops in
-chains 0 to 3, and the placement check traces every chain to its port.
+chains 0 to 3, and the placement check traces every chain to its port. The
+scan shift check finds the same four lengths in the final netlist of
+layout R5.
 
 8. Clock tree
 =============
@@ -335,6 +341,10 @@ are listed below, as the tree builder gave them at the slow corner.
    largest slew at a register          44.9 ps
    clock wire                          23,212 um
    =================================== =====================
+
+In the layout of R5 the tree builder gave a latency of 306.5 to 334.7 ps
+at the slow corner, with 28.1 ps of skew, a largest slew of 45.1 ps at a
+register and 22,357 um of clock wire.
 
 8.2 Memory clocks
 -----------------
@@ -462,33 +472,58 @@ The worst slacks of run F2 are listed below, in ps.
    FF        +198.9    +8.3      +3,349    +8.3
    ========= ========= ========= ========= =========
 
-The clock reaches the registers 276 ps after the clock pin on average at
-SS (194 ps at TT, 147 ps at FF), with 35.5 ps of skew. The registers at the
-ports lie within 17.8 ps of that mean, against 50 ps allowed, and the
-slowest register clock edge is 30.4 ps at TT.
+In run F2 the clock reaches the registers 276 ps after the clock pin on
+average at SS (194 ps at TT, 147 ps at FF), with 35.5 ps of skew. The
+registers at the ports lie within 17.8 ps of that mean, against 50 ps
+allowed, and the slowest register clock edge is 30.4 ps at TT. In the
+whole sign-off run B9 on the layout of R5 the mean arrival is 298.7 ps at
+SS, 209.5 ps at TT and 159.1 ps at FF, with 35.3 ps of skew.
 
 11. Views for the top
 =====================
 
-The views are written from the routed bank of run R2 (``6_final.odb`` and
-its SPEF),
+The views are written from the routed bank (``6_final.odb`` and its SPEF),
 one corner a session, from the functional SDC without its driving cells
 and with propagated clocks, so that each model carries the bank's own clock
-latency. ``build/occ_bank/views`` holds ``occ_bank.lef``, whose supply pins
-are the 21 M6 straps of each net, ``occ_bank_slow.lib``,
-``occ_bank_typical.lib``, ``occ_bank_fast.lib`` and ``occ_bank.gds``. At
-the sharpest clock slew of the tables, the clock-tree path into the bank
-is 121.7 ps at the least in the fast view and 278.1 ps at the most in the
-slow view, which the top's tree has to meet.
+latency. They were first written from run R2, and the current views come
+from the layout of R5. ``build/occ_bank/views`` holds ``occ_bank.lef``,
+whose supply pins are the 21 M6 straps of each net, ``occ_bank_slow.lib``,
+``occ_bank_typical.lib``, ``occ_bank_fast.lib`` and ``occ_bank.gds``.
+
+Pin ``clk`` carries the bank's insertion as a ``min_clock_tree_path`` and a
+``max_clock_tree_path`` arc over the clock's input transition (0 to
+308 ps), for both edges. This is the clock-tree path into the bank that
+the top's tree has to meet. In the views of R2, at the sharpest clock slew
+of the tables, it was 121.7 ps at the least in the fast view and 278.1 ps
+at the most in the slow view. The arcs of the views of R5 are listed below
+in ps.
+
+.. table:: Clock-tree arcs of ``clk`` (views of R5, ps)
+
+   ======= ============== ============== ================ ================
+   View    Min arc, 20 ps Max arc, 20 ps Both arcs and    Both arcs and
+           rising edge    rising edge    edges, at 0 ps   edges, whole
+                                                          table
+   ======= ============== ============== ================ ================
+   slow    254.43         308.87         246.85 to 325.23 246.85 to 400.95
+   typical 180.44         219.86         173.51 to 223.29 173.51 to 289.15
+   fast    137.79         168.23         132.05 to 167.38 132.05 to 218.28
+   ======= ============== ============== ================ ================
+
+The arcs are a different figure from the mean arrival at the registers
+that sign-off reports (section 10). At a rising edge of 20 ps, the mean
+arrival of run B9 lies between the min and the max arc at every corner.
 
 12. Sign-off
 ============
 
-The current layout is that of run R4 (commit ``1ad42c3``). Its whole
-sign-off run F5 (32 minutes with six threads) ends in SIGNOFF PASS, with
-setup +42.4 ps at SS, hold +6.9 ps at FF, an IR drop of 0.62%, 48.2 mW,
-31,707 cells and 5,455.4 um2 of cell area. The runs before it are
-described below.
+The current layout is that of run R5 (commit ``eaf743f``), which is R4
+(commit ``1ad42c3``) built again from a clean checkout. Its latest whole
+sign-off run B9 ends in SIGNOFF PASS, with setup +42.4 ps at SS, hold
++6.9 ps at FF, an IR drop of 0.62%, 49.0 mW, 31,707 cells and 5,455.4 um2
+of cell area. The first whole run on R4, F5 (32 minutes with six
+threads), gave the same timing and drop and 48.2 mW. The runs before it
+are described below.
 
 Run F2 (``make signoff-occ_bank SIGNOFF_ARGS=--record``, 38 minutes on the
 layout of R2) passed 25 checks, among them timing in both modes at every

@@ -156,36 +156,44 @@ west there on M4 and M6, and in run T9 the cells packed into that band left
 All flit and memory ports lie on the north edge, from west to east in the
 order ``treq_``, ``trsp_``, ``mrd_``, ``mwr_``, ``mrq_``. Within a group
 the buses follow by name, each in ascending bit order. The pins alternate
-between M5 and M7 on the routing tracks, 0.249 um apart, and skip the places
-where the M5 supply straps reach the edge. The spans of the groups are
+between M5 and M7 on the routing tracks and skip the places where the M5
+supply straps reach the edge. In the LEF view of layout T29 their centers
+stand at a median pitch of 0.252 um. The spans of the groups in that view,
+from the west side of the first pin to the east side of the last, are
 listed below.
 
-.. table:: North edge pins
+.. table:: North edge pins (LEF view of T29)
 
    ========== ====== ===================
    Group      Pins   x span (um)
    ========== ====== ===================
-   ``treq_``  578    2.70 to 174.03
-   ``trsp_``  578    174.35 to 346.26
-   ``mrd_``   578    346.52 to 518.99
-   ``mwr_``   578    519.28 to 691.47
-   ``mrq_``   54     691.79 to 707.92
+   ``treq_``  578    3.36 to 173.92
+   ``trsp_``  578    174.14 to 346.14
+   ``mrd_``   578    346.37 to 518.69
+   ``mwr_``   578    518.88 to 691.17
+   ``mrq_``   54     691.39 to 708.13
    ========== ====== ===================
+
+In the four groups of 578 pins the ``ready`` and ``valid`` pins follow the
+data bus. The last bit of ``treq_data`` thus ends at 173.41 um, and
+``treq_valid`` at 173.92 um.
 
 3.2 West edge
 -------------
 
-The west edge pins alternate between M4 and M6, 0.4 to 0.5 um apart. They
-are listed below from north to south.
+The west edge pins alternate between M4 and M6. In the LEF view of T29
+their centers stand 0.33 to 0.53 um apart (median 0.43 um), with a few
+wider gaps of up to 1.14 um. They are listed below from north to south,
+with their spans in that view.
 
-.. table:: West edge pins
+.. table:: West edge pins (LEF view of T29)
 
    ================================================ ===================
    Pins                                             y span (um)
    ================================================ ===================
-   register port with ``reg_clk`` and ``reg_rst_n`` 316.1 to 354.4
-   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``   299.0 to 300.2
-   ``scan_in``, ``scan_out``                        266.9 to 298.6
+   register port with ``reg_clk`` and ``reg_rst_n`` 316.08 to 354.36
+   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``   299.07 to 300.22
+   ``scan_in``, ``scan_out``                        267.01 to 298.68
    ================================================ ===================
 
 ``clk`` enters at the middle of the strip, where its trunk starts. The
@@ -266,12 +274,27 @@ the repeaters had drawn their current 15 um along M5.
 pin, built by the tree builder with a skew bound of 30 ps and with clock
 wires estimated on M5. Each bank's clock pin lies at the middle of its north
 edge. The builder reads each bank's insertion delay from the
-``max_clock_tree_path`` arcs of the bank's timing view (278 to 350 ps at SS
-and 153 to 190 ps at FF, by the clock's slew) and reaches the bank pins that much ahead of the top's registers,
-so that the registers of both levels line up. It balances the branches
-behind the 159 clock gates against the rest of the tree. ``reg_clk`` clocks
-the 82 registers of the register port's own side in the north-west corner
-of the strip.
+``max_clock_tree_path`` arcs of the bank's timing view and reaches the bank
+pins that much ahead of the top's registers, so that the registers of both
+levels line up. It balances the branches behind the 159 clock gates against
+the rest of the tree. ``reg_clk`` clocks the 82 registers of the register
+port's own side in the north-west corner of the strip.
+
+The views of bank layout R2, on which the trees of runs T9 and T12 were
+built, gave 278 to 350 ps at SS and 153 to 190 ps at FF on the max arcs,
+by the clock's slew. The clock-tree arcs of pin ``clk`` in the bank's
+current views, those of layout R5, are listed below in ps. The whole table
+spans input transitions of 0 to 308 ps and both edges.
+
+.. table:: Bank clock-tree arcs (views of R5, ps)
+
+   ====== ============== ============== ================ ================
+   Corner Min arc, 20 ps Max arc, 20 ps Max arc, whole   Both arcs, whole
+          rising edge    rising edge    table            table
+   ====== ============== ============== ================ ================
+   SS     254.43         308.87         301.26 to 400.95 246.85 to 400.95
+   FF     137.79         168.23         162.50 to 218.28 132.05 to 218.28
+   ====== ============== ============== ================ ================
 
 A trunk of the plan's own was built first (run T8): a line of BUFx12f
 buffers 4 um above the north banks, split at the middle of the array and
@@ -284,10 +307,14 @@ and hold by 274 ps. The single tree of run T9 reached the registers in 689
 to 1,014 ps, and setup after repair missed by 55 ps before routing, so the
 trunk was dropped.
 
-The clock pin stands 600 um from the farthest bank, and the banks' own
-tree adds 278 ps, so the top's registers see about 1 ns of insertion at
-SS. The port budgets count from the mean arrival, and with 5% of variation
-on each side the port paths lose about 100 ps to the length of the tree.
+The clock pin stands 600 um from the farthest bank, and the bank's own
+tree adds to that. With the views of R2 it added 278 ps, and the top's
+registers saw about 1 ns of insertion at SS. In the sign-off run B9 on
+layout R5 the bank's registers are reached 298.7 ps after its clock pin on
+average at SS, and in the sign-off run V9 on layout T29 the top's registers
+are reached 856.1 ps after ``clk`` on average at SS (``runs/index.rst``).
+The port budgets count from the mean arrival, and with 5% of variation on
+each side the port paths lose about 86 ps to the length of the tree.
 Clock gates sit high in the tree, up to 330 ps before the mean arrival, so
 no port may reach a gate's enable directly (section 9).
 
@@ -374,18 +401,22 @@ flops are stitched by place into eight chains on ``scan_in[39:32]`` and
 ``scan_out[39:32]``. Each clock keeps chains of its own, and no chain ends on
 the first stage of a synchronizer, since ``scan_out`` would then load it.
 The banks' chains on ``scan_in[31:0]`` and ``scan_out[31:0]`` are wired in
-the RTL. ``scan_en`` reaches the 19,671 scan flops, the 159 clock gates and
-the banks through a tree of 1,184 buffers in up to 24 levels, which the
-placement's repair builds. The chains of run T7 are listed below.
+the RTL. ``scan_en`` reaches the scan flops, the 159 clock gates and the
+banks through a buffer tree that the placement's repair builds. In run T7
+the top had 19,671 scan flops and the tree 1,184 buffers in up to 24
+levels. The final netlist of layout T29 has 19,673 scan flops. The chains
+of run T7 and those that the scan shift check traces in the final netlist
+of T29 are listed below.
 
 .. table:: Top scan chains
 
-   ========== ========== =========== =================
-   Chains     Clock      Flops each  Ports
-   ========== ========== =========== =================
-   32 to 38   clk        2,798-2,799 west edge, strip
-   39         reg_clk    79          west edge, strip
-   ========== ========== =========== =================
+   ========== ========== ================ ============= =================
+   Chains     Clock      Flops each, T7   Flops each,   Ports
+                                          T29
+   ========== ========== ================ ============= =================
+   32 to 38   clk        2,798 to 2,799   2,799         west edge, strip
+   39         reg_clk    79               80            west edge, strip
+   ========== ========== ================ ============= =================
 
 9. Results
 ==========
