@@ -179,26 +179,6 @@ $(TOPB_VIEWS)/$(TOP_NAME).lef: $(TOPB_FINAL)/$(TOP_NAME).gds $(TOP_FLOW)/abstrac
 	done
 	mv $@.new $@
 
-# ---- Hand-off --------------------------------------------------------------
-# GDS, LEF, Liberty at three corners, netlist, SPEF and the functional
-# constraints of revision B for each level; scan shift constraints are
-# revision A's.
-HANDOFF_B = build/handoff_revb
-
-.PHONY: handoff-revb
-handoff-revb: $(BANKB_VIEWS)/$(BANK_TOP).lef $(TOPB_VIEWS)/$(TOP_NAME).lef
-	rm -rf $(HANDOFF_B)
-	mkdir -p $(HANDOFF_B)/occ_bank $(HANDOFF_B)/occ_validator
-	cp $(BANKB_FINAL)/occ_bank.gds $(BANKB_VIEWS)/occ_bank.lef $(BANKB_VIEWS)/occ_bank_*.lib $(HANDOFF_B)/occ_bank/
-	cp $(BANKB_FINAL)/6_final.spef $(HANDOFF_B)/occ_bank/occ_bank.spef
-	cp $(BANKB_FINAL)/6_final.v $(HANDOFF_B)/occ_bank/occ_bank.v
-	cp $(REVB_SDC)/occ_bank_func.sdc constraints/occ_bank_shift.sdc constraints/occ_bank_common.tcl \
-	   $(HANDOFF_B)/occ_bank/
-	cp $(TOPB_FINAL)/occ_validator.gds $(TOPB_FINAL)/occ_validator.spef $(TOPB_FINAL)/occ_validator.v \
-	   $(TOPB_VIEWS)/occ_validator.lef $(TOPB_VIEWS)/occ_validator_*.lib $(HANDOFF_B)/occ_validator/
-	cp $(REVB_SDC)/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF_B)/occ_validator/
-	cd $(HANDOFF_B) && sha256sum */* > SHA256SUMS
-
 # ---- Own checks on the revision B netlists -----------------------------------
 # Flat timing of both levels: the functional runs with the revision B
 # constraints of the top, the shift runs with revision A's, which revision B
