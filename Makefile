@@ -12,6 +12,7 @@ include tools/scan_sim.mk
 include tools/fourstate.mk
 include tools/flat.mk
 include tools/revb.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
@@ -31,26 +32,6 @@ $(BANK_LIB_SLOW) $(BANK_LIB_FAST) $(BANK_GDS): $(BANK_LEF) ;
 # that chip integration takes.
 all: gds-occ_bank equivalence-final-occ_bank views-occ_bank top-report top-congestion top-picture top-route-map \
      top-gds top-final-picture handoff revb handoff-revb pictures
-
-# ---- Hand-off views ----------------------------------------------------------
-# GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of
-# both modes, for each level.
-HANDOFF = build/handoff
-
-.PHONY: handoff
-handoff: gds-occ_bank views-occ_bank top-gds top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/occ_bank $(HANDOFF)/occ_validator
-	cp $(BANK_FINAL)/occ_bank.gds $(BANK_FINAL)/6_final.spef $(BANK_FINAL)/6_final.v \
-	   $(BANK_VIEWS)/occ_bank.lef $(BANK_VIEWS)/occ_bank_*.lib $(HANDOFF)/occ_bank/
-	mv $(HANDOFF)/occ_bank/6_final.spef $(HANDOFF)/occ_bank/occ_bank.spef
-	mv $(HANDOFF)/occ_bank/6_final.v $(HANDOFF)/occ_bank/occ_bank.v
-	cp constraints/occ_bank_func.sdc constraints/occ_bank_shift.sdc constraints/occ_bank_common.tcl \
-	   $(HANDOFF)/occ_bank/
-	cp $(TOP_FINAL)/occ_validator.gds $(TOP_FINAL)/occ_validator.spef $(TOP_FINAL)/occ_validator.v \
-	   $(TOP_VIEWS)/occ_validator.lef $(TOP_VIEWS)/occ_validator_*.lib $(HANDOFF)/occ_validator/
-	cp constraints/occ_validator_func.sdc constraints/occ_validator_shift.sdc $(HANDOFF)/occ_validator/
-	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # ---- Layout pictures ---------------------------------------------------------
 # The final layout of each level and revision, drawn from its DEF, and the
@@ -113,19 +94,24 @@ ci: bench fourstate place-occ_bank equivalence-occ_bank early check-floorplan
 
 # ---- Sign-off of every level ---------------------------------------------------
 # The bank's whole run comes first, since the top's run asks for it. The
-# project's own checks follow on the final netlists, then revision B's runs,
-# the bank's first.
+# project's own checks follow on the final netlists, then the read-back of
+# the hand-off views against the runs just made. Revision B follows in the
+# same order.
 signoff: all
-	$(SIGNOFF) run signoff/occ_bank.toml
+	$(SIGNOFF) run signoff/occ_bank.toml -j 8
 	$(PYTHON) checks/floorplan_check.py --level occ_bank --def build/occ_bank/placed.def
 	$(PYTHON) checks/floorplan_check.py --level occ_validator --def $(TOP_PLACED) --bank-lef $(BANK_LEF)
-	$(SIGNOFF) run signoff/occ_validator.toml -j 4
+	$(SIGNOFF) run signoff/occ_validator.toml -j 8
 	$(MAKE) scan-shift-occ_bank scan-shift-occ_validator scan-shift-fail-case
 	$(MAKE) four-state four-state-netlist four-state-fail-case
 	$(MAKE) flat-timing flat-timing-fail-case
 	$(PYTHON) checks/targets_check.py
+	$(MAKE) check-cases
+	$(MAKE) handoff-readback handoff-readback-fail-case
 	$(MAKE) revb-signoff
+	$(MAKE) handoff-readback-revb
 
 clean:
 	rm -rf build/occ_bank build/occ_validator build/ci build/synth build/handoff build/scan \
-	       build/fourstate build/flat build/targets build/revb build/handoff_revb
+	       build/fourstate build/flat build/targets build/revb build/handoff_revb \
+	       build/handoff_work build/handoff_check

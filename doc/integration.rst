@@ -602,9 +602,28 @@ The views of revision A go to ``build/handoff`` and those of revision B to
 
 Revision B's functional SDC is revision A's with the period of
 ``eco/revb/clock_period.patch``, and its shift SDC is revision A's. Each
-SDC needs no file outside its folder.
+SDC is written by the timer from the project's constraints of its mode on
+the final netlist at the slow corner, so it sources no file and gives the
+port budgets as plain delays against a named clock pin of a port register.
+The functional SDC holds ``scan_en`` (and at the top ``test_mode``) at 0 by
+case analysis, as sign-off times it.
+
+The memories ``fakeregfile_128x64`` and ``fakeram7_64x256`` are empty cells
+in both GDS files, because the kit has abstracts of them only. The chip's
+GDS must merge the memories' own layouts under those names.
 
 The read-back targets ``make handoff-readback`` and ``make
-handoff-readback-revb`` load each level's hand-off views into the timer
-with the SDC of each mode, and compare the setup and hold slack with those
-of the level's sign-off run (B9, V9, BB3, VB3).
+handoff-readback-revb`` check each level's folder against its
+``SHA256SUMS``, open its GDS and check that no cell referenced from the top
+is empty (the memories aside), and read its LEF and Liberty views, whose
+pins must equal the netlist's ports. They then load the kit's views, the
+netlist, the SPEF and, at the top, the bank's views of the same folder into
+the timer, one session for each corner and mode, and count the
+unconstrained endpoints, which must be none. The setup and hold slack of
+each session is compared with the figure of the level's sign-off run, which
+must have judged the same GDS. The two may differ by 20 ps or 5% of the
+sign-off slack, whichever is larger, because sign-off extracts its own
+parasitics and may take another port register as the clock reference. A
+missing, damaged or unreadable view fails the read-back, and ``make
+handoff-readback-fail-case`` shows this on damaged copies of the bank's
+folder.
