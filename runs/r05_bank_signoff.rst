@@ -2,9 +2,9 @@
 .. r05_bank_signoff.rst : bank routed to GDS and its sign-off runs
 .. ===========================================================================
 
-==============================================
+================================================
 Runs R1, R2, F1 and F2: bank layout and sign-off
-==============================================
+================================================
 
 Run R1 took the global route of G4 through detailed routing, fill, the
 final report and the GDS (``make gds-occ_bank``), and wrote the views from

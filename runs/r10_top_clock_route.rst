@@ -2,9 +2,9 @@
 .. r10_top_clock_route.rst : top clock tree, routing and repair
 .. ===========================================================================
 
-=================================================
+==================================================
 Runs T8 to T12: top clock tree, routing and repair
-=================================================
+==================================================
 
 Runs T8 to T12 took the placed top through the clock tree, global and
 detailed routing and the repair on the routes. T8 ran the trunk script of

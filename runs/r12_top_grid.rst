@@ -2,9 +2,9 @@
 .. r12_top_grid.rst : the top's grid for the banks' drop, runs T20 and V4
 .. ===========================================================================
 
-================================================
+===================================================
 Runs T20 and V4: the top's grid for the banks' drop
-================================================
+===================================================
 
 Cause. Run V3 on layout T19 read a static drop of 4.49% on VDD at the bank
 nodes, against the top's 1.5% share. Its branch currents show how sign-off
