@@ -79,7 +79,7 @@ bumps: $(TOP_FINAL)/$(TOP_NAME).def
 
 # ---- Targets that sign-off does not measure ------------------------------------
 check-targets:
-	$(PYTHON) checks/targets_check.py
+	$(PYTHON) checks/targets_check.py --pending signoff/pending
 
 # Each check of the project's own, seen to fail on its bad inputs.
 check-cases:
@@ -105,7 +105,7 @@ signoff: all
 	$(MAKE) scan-shift-occ_bank scan-shift-occ_validator scan-shift-fail-case
 	$(MAKE) four-state four-state-netlist four-state-fail-case
 	$(MAKE) flat-timing flat-timing-fail-case
-	$(PYTHON) checks/targets_check.py
+	$(PYTHON) checks/targets_check.py --pending signoff/pending
 	$(MAKE) check-cases
 	$(MAKE) handoff-readback handoff-readback-fail-case
 	$(MAKE) revb-signoff

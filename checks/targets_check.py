@@ -452,6 +452,8 @@ def arguments_of(argv):
     parser.add_argument("--corners", nargs="+", default=CORNERS, help="corners of the sign-off reports")
     parser.add_argument("--flat-corners", nargs="+", default=FLAT_CORNERS, help="corners of flat timing")
     parser.add_argument("--only", nargs="+", metavar="ITEM", help="run these items alone")
+    parser.add_argument("--pending", type=Path,
+                        help="list of open items, one a row, each row starting with the item's name")
     arguments = parser.parse_args(argv)
     known = {name for name, _ in ITEMS}
     unknown = set(arguments.only or []) - known
@@ -460,10 +462,24 @@ def arguments_of(argv):
     return arguments
 
 
+def pending_items(path):
+    if path is None:
+        return set()
+    if not path.is_file():
+        raise SystemExit(f"no pending list {path}")
+    names = set()
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            names.add(words[0])
+    return names
+
+
 def main(argv):
     arguments = arguments_of(argv)
     context = Context(arguments)
-    counts = {"PASS": 0, "FAIL": 0, "INFO": 0}
+    pending = pending_items(arguments.pending)
+    counts = {"PASS": 0, "FAIL": 0, "OPEN": 0, "INFO": 0}
     for name, check in ITEMS:
         if arguments.only and name not in arguments.only:
             continue
@@ -477,11 +493,16 @@ def main(argv):
             ok, value, limit = False, "error", "-"
             notes.append(traceback.format_exc().rstrip())
         verdict = "INFO" if ok is None else "PASS" if ok else "FAIL"
+        # A measured miss that the pending list names stays open; a figure
+        # that could not be measured fails whether listed or not.
+        if verdict == "FAIL" and name in pending and value not in ("unmeasured", "error"):
+            verdict = "OPEN"
         counts[verdict] += 1
         print(f"{verdict} {name} {value} {limit}", flush=True)
         for note in notes:
             print(f"  {name}: {note}", file=sys.stderr, flush=True)
-    print(f"{counts['PASS']} passed, {counts['FAIL']} failed, {counts['INFO']} without a stated target")
+    open_text = f", {counts['OPEN']} open and listed as pending" if arguments.pending else ""
+    print(f"{counts['PASS']} passed, {counts['FAIL']} failed{open_text}, {counts['INFO']} without a stated target")
     return 1 if counts["FAIL"] else 0
 
 

@@ -195,12 +195,14 @@ def run(out, inputs):
     command = [sys.executable, str(CHECK)]
     for option in ("bank_def", "top_def", "bank_report", "top_report", "flat"):
         command += [f"--{option.replace('_', '-')}", str(inputs[option])]
+    if inputs.get("pending"):
+        command += ["--pending", str(inputs["pending"])]
     result = subprocess.run(command, capture_output=True, text=True)
     (out / "check.log").write_text(result.stdout + result.stderr)
     verdicts = {}
     for line in result.stdout.splitlines():
         words = line.split()
-        if words and words[0] in ("PASS", "FAIL", "INFO"):
+        if words and words[0] in ("PASS", "FAIL", "OPEN", "INFO"):
             verdicts[words[1]] = line
     return result.returncode, verdicts
 
@@ -225,7 +227,7 @@ def report(case, items, good, verdicts, code, expect):
     for item in items:
         before = good.get(item, "MISSING").split()[0]
         after = verdicts.get(item, "MISSING").split()[0]
-        fault = after != expect or (expect == "FAIL" and code != 1)
+        fault = after != expect or (expect == "FAIL" and code != 1) or (expect == "OPEN" and code != 0)
         verdict = "ok" if not fault else "NOT SEEN"
         if not fault and expect == "FAIL" and before == "FAIL":
             verdict = "ok (already failing on the good copy)"
@@ -316,6 +318,13 @@ def main():
         (["reg_clk_skew_all", "reg_clk_insertion_all"], {"flat": flat_edit("slow", "reg_clk", None, None)}, "FAIL"),
         (["reg_clk_insertion_all"],  {"flat": flat_edit("fast", "reg_clk", "all_latency_ps", "64..70")}, "FAIL"),
         (["clk_skew_across"],        {"flat": lambda flats: dict(flats, fast="{\"corner\": \"fast\"")}, "FAIL"),
+        # Pending list: a measured miss that it names is open, anything else still fails
+        (["clk_skew_bank"],          {"bank_report": lambda: set_figure(bank, "clock_skew_ns", 0.045),
+                                      "pending": lambda: "clk_skew_bank  45.0 ps against 30 ps\n"}, "OPEN"),
+        (["clk_skew_bank"],          {"bank_report": lambda: drop_figure(bank, "clock_skew_ns"),
+                                      "pending": lambda: "clk_skew_bank  listed\n"}, "FAIL"),
+        (["slvt_bank"],              {"bank_def": lambda: with_slvt(bank_text, kit, 29.0),
+                                      "pending": lambda: "clk_skew_bank  listed\n"}, "FAIL"),
     ]
 
     print(f"{'case':28} {'item':22} {'good':5} {'bad':8} verdict")
@@ -334,6 +343,9 @@ def main():
         for name, edit in edits.items():
             if edit is None:
                 inputs[name] = case_dir / f"absent_{name}"
+            elif name == "pending":
+                inputs[name] = case_dir / "pending"
+                inputs[name].write_text(edit())
             elif name == "flat":
                 inputs[name] = case_dir / "flat"
                 write_flats(inputs[name], edit(flats))
