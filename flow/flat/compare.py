@@ -14,6 +14,8 @@ MODES = ("func", "shift")
 CLOCK_KEYS = ("top_latency_ps", "bank_latency_ps", "all_latency_ps",
               "top_skew_ps", "bank_skew_ps", "all_skew_ps")
 SLACK_KEYS = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")
+# Figures of each bank copy and of the port registers, which the table leaves out
+COPY_KEYS  = ("copy_latency_ps", "copy_pin_latency_ps", "port_register_latency_ps")
 
 # Clocks that never enter a bank, whose bank figures are null.
 TOP_ONLY_CLOCKS = {"reg_clk"}
@@ -61,7 +63,7 @@ def check_flat(summary, path, corner, mode):
             problems.append(f"{path}: no clock {clock}")
             continue
         figures = clocks[clock]
-        if set(figures) != set(CLOCK_KEYS):
+        if not set(CLOCK_KEYS) <= set(figures) <= set(CLOCK_KEYS) | set(COPY_KEYS):
             problems.append(f"{path}: {clock} keys {sorted(figures)}")
             continue
         for key in CLOCK_KEYS:
