@@ -31,10 +31,10 @@ top's whole run after it, the first to end in SIGNOFF PASS; FL3 (T21 and
 R4) is a flat timing run and has no row. B9, V9, BB3 and VB3 are the whole runs of
 both levels and revisions on the same layouts (R5, T29, E2, E6) with the
 outline in the limits as a goal on die area; r17 counts the added cells
-of T29 and makes no layout. R6 to R8 are bank layouts made on a scratch copy of
-``6f9a4d7`` with changes to the bank's clock tree scripts that are not
-committed (``r19_bank_skew.rst``), judged only with ``--only clocks,slack``; their
-rows give the flow's figures. R5 and T22 are R4 and T21 built
+of T29 and makes no layout. R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
+``6f9a4d7`` and ``a3653a9`` with changes to the bank's clock tree scripts
+that are not committed (``r19_bank_skew.rst``), judged only by sign-off
+runs with ``--only``; their rows give the flow's figures. R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -133,6 +133,7 @@ timing run and has no row.
    R6  6f9a4d7 occ_bank      GDS        +36.7 0       +9.5  0            31,828
    R7  6f9a4d7 occ_bank      GDS        +34.1 0       +11.6 0            32,709
    R8  6f9a4d7 occ_bank      GDS        +37.0 0       +11.5 0            32,833
+   T30 a3653a9 occ_validator GDS        +5.6  0       +13.8 3        0   131,675
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:

@@ -127,3 +127,50 @@ DEF checksum ``75252393...``) passed 13 of 13 items in 3.5 minutes. No pin
 is over its slew or load limit in either mode at any corner. The worst
 slew is 0.254 ns at SS (limit 0.32 ns) on a hold buffer, against
 0.197 ns on R5 (B9), and the worst load is 12.5 fF at FF (limit 23.0 fF).
+
+5. The top on R7
+================
+
+The top was laid out again on R7 (T30) on a scratch copy of ``a3653a9``, with four
+threads, to see what the bank's new tree does above it. The top's
+synthesis reads the bank's slow view, so it was synthesized again and its
+netlist differs from T29's (43,182 cells by the synthesis count, against
+43,780). T30 thus mixes R7 with a new synthesis and placement, and one
+layout cannot separate the two. Sign-off ran only ``--only
+slack,electrical`` on it (13.6 minutes), and flat timing ran on T30 with
+R7.
+
+.. table:: Top on R5 and on R7
+
+   =========================================== ================== ==================
+   Figure                                      T29 on R5          T30 on R7
+   =========================================== ================== ==================
+   Setup, SS, ``func``, sign-off (ps)          +25.4 (V9)         +0.8
+   Hold, FF, sign-off (ps)                     +11.3 (V9)         +13.5
+   Electrical limits, sign-off                 13 of 13 pass      13 of 13 pass
+   Global route overflow (tracks)              3                  3
+   Cells, fill, taps, decaps and banks aside   131,976            131,675
+   Hold buffers                                33,887             32,366
+   Clock buffers of the top                    1,094              1,808
+   Flat setup / hold, SS (ps)                  +29.5 / +6.1       +33.2 / +18.7
+   Skew, top / banks / all, SS (ps)            50.0 / 55.7 / 78.6 63.7 / 69.9 / 91.3
+   Flop skew inside one copy, SS (ps)          34.2               26.5
+   Port register arrival, SS (ps)              830.6 to 872.8     788.3 to 838.8
+   =========================================== ================== ==================
+
+Inside each copy the flops' skew falls as on R7 alone, but the skew over
+both levels grows by 12.7 ps. The top's tree came out different (1,808
+buffers against 1,094), its own registers spread 13.7 ps more, and the
+earliest registers of the copies lie 30.9 ps apart instead of 15.0 ps,
+the south copies now being the earliest. The worst setup path of T30 runs
+from ``mrd_data[124]`` to ``u_response.g_data_place[0].line_q[124]``
+behind six hold buffers of 247 ps in all, with 78.9 ps of hold slack left
+at FF by sign-off's timing. This is the class of input port paths that
+``r17_added_cells.rst`` names, padded more than hold needs.
+
+R7 therefore goes into the tree only together with the top's clock
+changes of ``r17_added_cells.rst`` (the top's tree balanced to each
+bank's insertion and the input delays following the tree), so that the
+gain inside the bank is not lost between the levels. Neither was tried
+here. Sign-off's clocks, DRC, LVS, drop and equivalence were not run on
+T30.
