@@ -178,5 +178,6 @@ The records:
 * ``r17_added_cells.rst``: the top's added cells of T29 counted by cause,
   the clock arrival at each bank copy, and the change that would remove
   each large class of hold buffers.
-* ``r19_bank_skew.rst``: the cause of the bank's tree skew at sign-off and
-  three layouts on a scratch copy (R6 to R8), of which R7 reaches 25.8 ps.
+* ``r19_bank_skew.rst``: the cause of the bank's tree skew at sign-off,
+  three bank layouts on a scratch copy (R6 to R8), of which R7 reaches
+  25.8 ps, and the top laid out on R7 (T30).

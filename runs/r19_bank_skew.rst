@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r19_bank_skew.rst : the bank's tree skew, cause and three layouts
+.. r19_bank_skew.rst : the bank's tree skew, its cause and four layouts
 .. ===========================================================================
 
-=====================================================
-Runs R6 to R8: the bank's tree skew at sign-off
-=====================================================
+=======================================================
+Runs R6 to R8 and T30: the bank's tree skew at sign-off
+=======================================================
 
 1. Cause
 ========
