@@ -17,7 +17,8 @@ reading of the plan added the findings numbered S1 to S3, and a reading of
 the changes made during implementation (the clock tree, the south margin,
 the drain stages, the bank's output loads and the supply mesh) added C1
 and C2; it found no fault in the drain stages. A reading of the tree at
-the outline's entry into the limits added C3 to C6. A covering test
+the outline's entry into the limits added C3 to C6, and the hand-off and
+release run added C7 to C10. A covering test
 or run that does not exist yet is marked open.
 
 2. Findings
@@ -126,6 +127,21 @@ The findings and their resolution are listed below.
         30 ps target without saying which registers it is            datasheet that derives its bound: 8.1 for the
         derived for.                                                 bank's tree, 6.2 for the partition budget
                                                                      across the edge.
+   C7   The sign-off recipe (make signoff) stopped at the  major     The target script takes --pending: a measured  targets bad-input cases 35 to 37; a
+        target script, which exits with status 1 on any              miss that the list names prints OPEN and       whole release run of the mended recipe
+        miss, including the two skew misses that                     leaves the exit status alone, and an           is open
+        signoff/pending lists; the recipe had never run              unmeasured item still fails (279f029).
+        whole.
+   C8   The hand-off SDC files sourced a repository path   major     Each mode's SDC is written by the timer from   make handoff-readback, -revb and -fail-
+        and the sign-off command's helper, which chip                the final netlist with the budgets as plain    case (r18)
+        integration does not have, and the folders had one           delays; each level folder has FILES.txt and
+        checksum file for both levels.                               its own SHA256SUMS.
+   C9   The flat comparison rejected every current flat    minor     The comparison accepts those figures beside    make flat-compare on FL6
+        summary, whose clock entries gained the per-copy             the ones it tabulates (bcd74d4).
+        and port-register figures in r17.
+   C10  The implementation datasheets gave the bank's      minor     Each figure now names its layout, with R5 and  doc/implementation_bank.rst,
+        insertion, the top's chain lengths and pin spans             T29 figures beside the older ones.             doc/implementation_top.rst
+        of earlier layouts as current.
    ==== ================================================== ========= ============================================== ========================================
 
 The strip of R1 was later re-derived from the demand measured after the
