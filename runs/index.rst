@@ -31,7 +31,10 @@ top's whole run after it, the first to end in SIGNOFF PASS; FL3 (T21 and
 R4) is a flat timing run and has no row. B9, V9, BB3 and VB3 are the whole runs of
 both levels and revisions on the same layouts (R5, T29, E2, E6) with the
 outline in the limits as a goal on die area; r17 counts the added cells
-of T29 and makes no layout. R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
+of T29 and makes no layout. B10, V10, BB4 and VB4 are the release run of
+``22ce539`` from a clean checkout, on layouts equal to R5, T29, E2 and E6,
+and FL6 and FL7 its flat timing runs at revisions A and B
+(``r18_release_run.rst``). R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
 ``6f9a4d7`` and ``a3653a9`` with changes to the bank's clock tree scripts
 that are not committed (``r19_bank_skew.rst``), judged only by sign-off
 runs with ``--only``; their rows give the flow's figures. R5 and T22 are R4 and T21 built
@@ -130,6 +133,10 @@ timing run and has no row.
    V9  dc234b3 occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
    BB3 dc234b3 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
    VB3 dc234b3 occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
+   B10 22ce539 occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V10 22ce539 occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   BB4 22ce539 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
+   VB4 22ce539 occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
    R6  6f9a4d7 occ_bank      GDS        +36.7 0       +9.5  0            31,828
    R7  6f9a4d7 occ_bank      GDS        +34.1 0       +11.6 0            32,709
    R8  6f9a4d7 occ_bank      GDS        +37.0 0       +11.5 0            32,833
@@ -178,6 +185,8 @@ The records:
 * ``r17_added_cells.rst``: the top's added cells of T29 counted by cause,
   the clock arrival at each bank copy, and the change that would remove
   each large class of hold buffers.
+* ``r18_release_run.rst``: the release run of ``22ce539`` from a clean
+  checkout (B10, V10, BB4, VB4), its own checks and the hand-off read-back.
 * ``r19_bank_skew.rst``: the cause of the bank's tree skew at sign-off,
   three bank layouts on a scratch copy (R6 to R8), of which R7 reaches
   25.8 ps, and the top laid out on R7 (T30).
