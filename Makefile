@@ -13,6 +13,7 @@ include tools/fourstate.mk
 include tools/flat.mk
 include tools/revb.mk
 include tools/handoff.mk
+include tools/skew.mk
 
 SIGNOFF ?= signoff
 PYTHON  ?= python3
