@@ -37,7 +37,11 @@ and FL6 and FL7 its flat timing runs at revisions A and B
 (``r18_release_run.rst``). R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
 ``6f9a4d7`` and ``a3653a9`` with changes to the bank's clock tree scripts
 that are not committed (``r19_bank_skew.rst``), judged only by sign-off
-runs with ``--only``; their rows give the flow's figures. R5 and T22 are R4 and T21 built
+runs with ``--only``; their rows give the flow's figures. R9 is the
+bank's tree evened out by ECO on R5's routed database (``aa5976f``), B12
+a run of nine checks with ``--only`` on it, and V12 a run of
+``--only slack,clocks,electrical`` on T29 with R9's views; FL10 (T29 and
+R9) has no row (``r21_bank_clock_balance.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -141,6 +145,9 @@ timing run and has no row.
    R7  6f9a4d7 occ_bank      GDS        +34.1 0       +11.6 0            32,709
    R8  6f9a4d7 occ_bank      GDS        +37.0 0       +11.5 0            32,833
    T30 a3653a9 occ_validator GDS        +5.6  0       +13.8 3        0   131,675
+   R9  aa5976f occ_bank      GDS        met   0       +6.2  0        0   31,707
+   B12 aa5976f occ_bank      sign-off   +44.1 0       +5.7  0        0   31,707  5,455.5
+   V12 aa5976f occ_validator sign-off   +25.4 0       +11.3              131,976
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -190,3 +197,6 @@ The records:
 * ``r19_bank_skew.rst``: the cause of the bank's tree skew at sign-off,
   three bank layouts on a scratch copy (R6 to R8), of which R7 reaches
   25.8 ps, and the top laid out on R7 (T30).
+* ``r21_bank_clock_balance.rst``: the bank's tree evened out by ECO on
+  R5's routed database (R9), 26.2 ps at sign-off (B12), and the top of T29
+  timed on it (V12, FL10).
