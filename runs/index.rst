@@ -34,7 +34,10 @@ outline in the limits as a goal on die area; r17 counts the added cells
 of T29 and makes no layout. B10, V10, BB4 and VB4 are the release run of
 ``22ce539`` from a clean checkout, on layouts equal to R5, T29, E2 and E6,
 and FL6 and FL7 its flat timing runs at revisions A and B
-(``r18_release_run.rst``). R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
+(``r18_release_run.rst``). B11, V11, BB5 and VB5 are the release run of
+``faa8c46``, one whole ``make signoff`` from a clean checkout, on the
+same layouts, and FL8 and FL9 its flat timing runs
+(``r20_release_run.rst``). R6 to R8 are bank layouts, and T30 the top on R7, made on scratch copies of
 ``6f9a4d7`` and ``a3653a9`` with changes to the bank's clock tree scripts
 that are not committed (``r19_bank_skew.rst``), judged only by sign-off
 runs with ``--only``; their rows give the flow's figures. R9 is the
@@ -141,6 +144,10 @@ timing run and has no row.
    V10 22ce539 occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
    BB4 22ce539 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
    VB4 22ce539 occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
+   B11 faa8c46 occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V11 faa8c46 occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   BB5 faa8c46 occ_bank      sign-off   +12.3 0       +6.2  0        0   31,707  5,455.4
+   VB5 faa8c46 occ_validator sign-off   +11.3 0       +11.3 3        0   131,999 18,309
    R6  6f9a4d7 occ_bank      GDS        +36.7 0       +9.5  0            31,828
    R7  6f9a4d7 occ_bank      GDS        +34.1 0       +11.6 0            32,709
    R8  6f9a4d7 occ_bank      GDS        +37.0 0       +11.5 0            32,833
@@ -197,6 +204,9 @@ The records:
 * ``r19_bank_skew.rst``: the cause of the bank's tree skew at sign-off,
   three bank layouts on a scratch copy (R6 to R8), of which R7 reaches
   25.8 ps, and the top laid out on R7 (T30).
+* ``r20_release_run.rst``: the release run of ``faa8c46``, one whole
+  ``make signoff`` from a clean checkout (B11, V11, BB5, VB5), its own
+  checks and the hand-off read-back.
 * ``r21_bank_clock_balance.rst``: the bank's tree evened out by ECO on
   R5's routed database (R9), 26.2 ps at sign-off (B12), and the top of T29
   timed on it (V12, FL10).

@@ -175,7 +175,8 @@ another port register as the reference of the port budgets.
 ==============
 
 * ``make signoff`` was not run whole, as section 1 gives. The mended
-  recipe of ``279f029`` has not been run from a clean checkout.
+  recipe was run whole from a clean checkout of ``faa8c46`` afterwards
+  (``r20_release_run.rst``).
 * The lock check was not applicable in the clean checkout (section 3).
 * Sign-off's release bars (``--release``) were run on the bank's R5 alone,
   from the working tree before ``22ce539`` with the same bank inputs: 29
