@@ -127,9 +127,9 @@ The findings and their resolution are listed below.
         30 ps target without saying which registers it is            datasheet that derives its bound: 8.1 for the
         derived for.                                                 bank's tree, 6.2 for the partition budget
                                                                      across the edge.
-   C7   The sign-off recipe (make signoff) stopped at the  major     The target script takes --pending: a measured  targets bad-input cases 35 to 37; a
-        target script, which exits with status 1 on any              miss that the list names prints OPEN and       whole release run of the mended recipe
-        miss, including the two skew misses that                     leaves the exit status alone, and an           is open
+   C7   The sign-off recipe (make signoff) stopped at the  major     The target script takes --pending: a measured  targets bad-input cases 35 to 37; the
+        target script, which exits with status 1 on any              miss that the list names prints OPEN and       whole release run of faa8c46 (r20)
+        miss, including the two skew misses that                     leaves the exit status alone, and an
         signoff/pending lists; the recipe had never run              unmeasured item still fails (279f029).
         whole.
    C8   The hand-off SDC files sourced a repository path   major     Each mode's SDC is written by the timer from   make handoff-readback, -revb and -fail-
