@@ -1,9 +1,10 @@
 name,figure,value
 occ_bank,bench_commit_interval_cycles,9
 occ_bank,bench_commit_interval_under_mrq_stall_cycles,9
-occ_bank,bench_cycles,6487
+occ_bank,bench_cycles,11794
 occ_bank,bench_random_order_commit_interval_cycles,9
-occ_bank,bench_single_bank_commit_interval_cycles,39.05
+occ_bank,bench_single_bank_north_commit_interval_cycles,35
+occ_bank,bench_single_bank_south_commit_interval_cycles,40
 occ_bank,cell_area_um2,5455.41
 occ_bank,core_area_um2,15407
 occ_bank,die_area_um2,15950.1
@@ -18,9 +19,10 @@ occ_bank,timed_endpoints,39282
 occ_bank,wire_length_um,304228
 occ_bank_revb,bench_commit_interval_cycles,9
 occ_bank_revb,bench_commit_interval_under_mrq_stall_cycles,9
-occ_bank_revb,bench_cycles,6487
+occ_bank_revb,bench_cycles,11794
 occ_bank_revb,bench_random_order_commit_interval_cycles,9
-occ_bank_revb,bench_single_bank_commit_interval_cycles,39.05
+occ_bank_revb,bench_single_bank_north_commit_interval_cycles,35
+occ_bank_revb,bench_single_bank_south_commit_interval_cycles,40
 occ_bank_revb,cell_area_um2,5455.43
 occ_bank_revb,core_area_um2,15407
 occ_bank_revb,die_area_um2,15950.1
@@ -35,9 +37,10 @@ occ_bank_revb,timed_endpoints,39282
 occ_bank_revb,wire_length_um,304233
 occ_validator,bench_commit_interval_cycles,9
 occ_validator,bench_commit_interval_under_mrq_stall_cycles,9
-occ_validator,bench_cycles,6487
+occ_validator,bench_cycles,11794
 occ_validator,bench_random_order_commit_interval_cycles,9
-occ_validator,bench_single_bank_commit_interval_cycles,39.05
+occ_validator,bench_single_bank_north_commit_interval_cycles,35
+occ_validator,bench_single_bank_south_commit_interval_cycles,40
 occ_validator,cell_area_um2,18304.7
 occ_validator,core_area_um2,252888
 occ_validator,die_area_um2,252888
@@ -54,9 +57,10 @@ occ_validator,timed_endpoints,96902
 occ_validator,wire_length_um,2.38782e+06
 occ_validator_revb,bench_commit_interval_cycles,9
 occ_validator_revb,bench_commit_interval_under_mrq_stall_cycles,9
-occ_validator_revb,bench_cycles,6487
+occ_validator_revb,bench_cycles,11794
 occ_validator_revb,bench_random_order_commit_interval_cycles,9
-occ_validator_revb,bench_single_bank_commit_interval_cycles,39.05
+occ_validator_revb,bench_single_bank_north_commit_interval_cycles,35
+occ_validator_revb,bench_single_bank_south_commit_interval_cycles,40
 occ_validator_revb,cell_area_um2,18309
 occ_validator_revb,core_area_um2,252888
 occ_validator_revb,die_area_um2,252888

@@ -874,6 +874,10 @@ module occ_validator_tb;
     logic [15:0] tag;
     int batches = 240;
     int skip = 40;
+    int single_banks [2] = '{2, 3};
+    string single_rows [2] = '{"north", "south"};
+    int single_batches = 96;
+    int single_skip = 16;
     longint first, last;
     real interval;
     int commits_before;
@@ -896,19 +900,28 @@ module occ_validator_tb;
     expect_true(interval < 9.005,
                 $sformatf("workload: one batch every %.2f cycles, nine expected", interval));
 
-    // Single-bank stream
-    commits_before = model.commit_cycles.size();
-    for (int k = 0; k < 48; k++) begin
-      address_t writes [$];
-      for (int i = 0; i < 8; i++)
-        writes.push_back(line_in_bank(3, 8 * k + i + 16));
-      send_write(none, writes, 0, tag);
+    // Single-bank streams, one bank of each row: bank 2 in the north row and
+    // bank 3 in the south row. Each interval is taken over the steady part
+    // of its stream. The first batches are left out while the pipeline
+    // fills, and so are the last ones, which no longer wait at the ingress
+    // and commit closer together.
+    foreach (single_banks[b]) begin
+      commits_before = model.commit_cycles.size();
+      for (int k = 0; k < single_batches; k++) begin
+        address_t writes [$];
+        for (int i = 0; i < 8; i++)
+          writes.push_back(line_in_bank(single_banks[b], 8 * k + i + 16));
+        send_write(none, writes, 0, tag);
+      end
+      wait_quiet();
+      expect_true(model.commit_cycles.size() - commits_before == single_batches,
+                  $sformatf("workload: %0d of %0d batches of bank %0d committed",
+                            model.commit_cycles.size() - commits_before, single_batches, single_banks[b]));
+      first = model.commit_cycles[commits_before + single_skip];
+      last  = model.commit_cycles[commits_before + single_batches - 1 - single_skip];
+      interval = real'(last - first) / real'(single_batches - 1 - 2 * single_skip);
+      $display("FIGURE single_bank_%s_commit_interval_cycles %.2f", single_rows[b], interval);
     end
-    wait_quiet();
-    first = model.commit_cycles[commits_before + 8];
-    last  = model.commit_cycles[model.commit_cycles.size() - 1];
-    interval = real'(last - first) / real'(model.commit_cycles.size() - 1 - commits_before - 8);
-    $display("FIGURE single_bank_commit_interval_cycles %.2f", interval);
 
     // Eight-bank stream in random bank order
     commits_before = model.commit_cycles.size();
