@@ -381,8 +381,10 @@ Their rules are listed below.
 ``rst_n`` must be the reset of the node's whole ``clk`` domain, so that the
 transport engine's and the memory controller's sides of the flit ports
 reset with the block (interface specification, section 10.1). After
-``rst_n`` ends, the block clears its version tables in 128 cycles, during
-which ``treq_ready`` and ``mrd_ready`` stay low. The two resets may assert
+``rst_n`` ends, the block clears its version tables in 128 cycles.
+``treq_ready`` and ``mrd_ready`` go high just after the 137th rising edge
+of ``clk`` that follows the release of ``rst_n``, so the first flit can be
+taken at the 138th. The two resets may assert
 and end in any order (section 10.3). Each reset input is timed to the
 asynchronous pins of its synchronizer within one period of its own clock,
 with 484.2 ps of recovery slack at SS for ``rst_n`` (V9) and 436.3 ps

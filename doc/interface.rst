@@ -43,7 +43,8 @@ inside the block.
    ============== ===== ==========================================================
    ``clk``        in    functional clock, 1.0 GHz (1.05 GHz in revision B)
    ``rst_n``      in    reset of the ``clk`` domain
-   ``reg_clk``    in    register port clock, 200 MHz, asynchronous to ``clk``
+   ``reg_clk``    in    register port clock, 200 MHz, asynchronous to ``clk``;
+                        may stop while no register access is in progress
    ``reg_rst_n``  in    reset of the ``reg_clk`` domain
    ============== ===== ==========================================================
 
@@ -164,7 +165,8 @@ use are zero.
    1:0          kind                      every flit: 0 stamp, 1 read data, 2 status
    17:2         tag                       every flit, copied from the batch
    21:18        line count                stamp
-   29:22        held mask                 stamp, bit ``i`` for line ``i``
+   29:22        held mask                 stamp, bit ``i`` for line ``i``, zero at
+                                          and above the line count
    20:18        line index                read data
    18           committed                 status
    20:19        reason                    status: 0 committed, 1 version mismatch,
@@ -317,16 +319,18 @@ it.
 --------------------
 
 Cycle 0 is the ``clk`` edge at which the batch's last flit is accepted on
-``treq_``. Without contention the decision reaches every bank in cycle 8
-and the status flit of a batch with no written lines appears on
-``trsp_valid`` in cycle 10, when the response port is free.
+``treq_``, and edge N the N-th rising edge after it. Without contention
+the decision reaches every bank in cycle 8. For a batch with no written
+lines and a free response port, ``trsp_valid`` rises after edge 9, and the
+status flit is transferred at edge 10 when ``trsp_ready`` is high.
 
 Contention is any of: an earlier operation still waiting in a bank's
 queue, more than one operation of the last flit in one bank, an earlier
 batch not yet decided, or a lack of credits that holds the flit in the
 ingress. Each operation of the last flit beyond the first in the busiest
 bank adds one cycle, and each operation waiting ahead of the batch in that
-bank's queue adds one cycle. With up to three operations of the last flit
+bank's queue adds one cycle; each such cycle moves the edges above one
+later. With up to three operations of the last flit
 in one bank and empty queues, the decision reaches every bank by cycle 10.
 
 7.3 Ordering freedom
@@ -364,7 +368,8 @@ resource, and the outcome, or that the order is free.
                                                 bit, or the new version with data no older
                                                 than it
    read header and write batch on one stripe    a read never causes an abort
-   status flit and read response flits          order free at flit boundaries
+   status flit and read response flits          order free at flit boundaries; when both
+                                                wait, they alternate
    ============================================ ==============================================
 
 8. Throughput
@@ -379,8 +384,12 @@ one port, so each line takes one write and one read, which alone would
 allow one eight-line batch every 16 cycles. The bank's drain holds two
 credits, and a credit takes seven cycles to come back, so the bank sends at
 most two lines every seven cycles. Its lock entries stay taken until their
-lines drain, so they run out first at the ingress. Such a stream measures
-one batch every 39 cycles in the testbench's workload run.
+lines drain, so they run out first at the ingress. Once such a stream is
+steady, it commits one batch every 35 cycles in a north-row bank (34 in
+bank 6) and every 40 cycles in a south-row bank (39.5 in bank 7), whose
+lines pass through the north bank's merge buffer, at 1.0 and 1.05 GHz
+alike. The testbench's workload run measures banks 2 and 3 over streams of
+96 batches, leaving out the first and the last 16.
 
 9. Registers
 ============
@@ -389,13 +398,21 @@ one batch every 39 cycles in the testbench's workload run.
 -------------------
 
 The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
-raises ``reg_req``, and holds them until ``reg_ack`` rises. The validator
+raises ``reg_req``, and holds them until ``reg_ack`` rises. They may change
+in the same ``reg_clk`` cycle as ``reg_req`` rises. The validator
 performs the access in the ``clk`` domain, raises ``reg_ack`` and holds
 ``reg_rdata`` until ``reg_req`` falls. It lowers ``reg_ack`` after
 ``reg_req`` falls, and the requester may raise ``reg_req`` again once
 ``reg_ack`` is low. The inputs are sampled by ``reg_clk``, and ``reg_ack``
 and ``reg_rdata`` change only just after a rising edge of ``reg_clk``.
 ``reg_rdata`` is valid only while ``reg_ack`` is high.
+
+Outside resets, with ``clk`` at its rated period, ``reg_ack`` rises at most
+five ``reg_clk`` cycles after ``reg_req`` rises when ``reg_ack`` has been
+low for three ``reg_clk`` cycles or more, and at most eight when
+``reg_req`` rises sooner, since the ``clk`` side first drops the
+acknowledge of the previous access. Both bounds allow for one
+synchronizer stage that settles an edge late.
 
 9.2 Register map
 ----------------
@@ -410,9 +427,9 @@ other addresses return zero, and writes to them have no effect.
    ======= ==================== ====== ===========================================
    0x00    ``ID``               RO     0x0CC0_0001
    0x01    ``STATUS``           RO     bit 0: version tables being cleared;
-                                       bits 11:8: write batches holding a batch
-                                       number; bits 14:12: read batches holding
-                                       a read slot
+                                       bits 11:8: write batches and framing
+                                       faults holding a batch number; bits
+                                       14:12: read batches holding a read slot
    0x02    ``COMMITS``          RC     committed write batches
    0x03    ``ABORTS_VERSION``   RC     batches aborted for a version mismatch
    0x04    ``ABORTS_HELD``      RC     batches aborted for a held stripe
@@ -422,8 +439,9 @@ other addresses return zero, and writes to them have no effect.
    0x08    ``SCRATCH``          RW     no function; reset to zero
    ======= ==================== ====== ===========================================
 
-A write of any value to an RC register clears it. An event in the cycle of
-the clearing write is counted after the clear, so the counter then reads 1.
+A write of any value to an RC register clears it. A read leaves the count
+unchanged. An event in the cycle of the clearing write is counted after
+the clear, so the counter then reads 1.
 Counters wrap at 2^32.
 A counter counts its event in the cycle of the transfer on ``trsp_`` or
 ``mwr_``.
@@ -442,20 +460,23 @@ it. It must be held low for at least 16 ``clk`` cycles. While it is low,
 
 It clears every batch, lock, read batch and staged line, and every counter
 and ``SCRATCH``. After it ends, the validator clears its version tables to
-zero in 128 cycles, during which ``treq_ready`` and ``mrd_ready`` stay low
-and ``STATUS`` bit 0 reads 1. A batch cut by the reset gets no status
-flit, and may be partly written to memory. Every stamp issued before it is
-void.
+zero in 128 cycles. ``treq_ready`` and ``mrd_ready`` go high just after the
+137th rising edge of ``clk`` that follows the release of ``rst_n``, so the
+first flit can be taken at the 138th, and ``STATUS`` bit 0 reads 1 until
+then. A batch cut by the reset gets no status flit, and may be partly
+written to memory. Every stamp issued before it is void.
 
 A register access that the ``clk`` domain has not yet performed when
 ``rst_n`` asserts is performed after ``rst_n`` ends, on the state after the
 reset, and acknowledged then. An access that it performed just before
 ``rst_n`` asserts can still be acknowledged up to three ``reg_clk`` cycles
-later, the time that its acknowledge takes through the synchronizer, with the data read before the reset, and the reset then clears what
-such a write wrote. A write in progress when ``rst_n`` asserts therefore
-leaves its register either at its reset value or at the written value.
-``reg_ack`` rises only for an access that the ``clk`` domain has
-performed.
+later, the time that its acknowledge takes through the synchronizer, with
+the data read before the reset. An access whose ``reg_req`` is still high
+when ``rst_n`` ends is performed again after it, even if it was
+acknowledged before or during the reset. A write whose ``reg_req`` is high
+when ``rst_n`` asserts therefore leaves its register either at its reset
+value or at the written value. ``reg_ack`` rises only for an access that
+the ``clk`` domain has performed.
 
 10.2 Reset of ``reg_clk``
 -------------------------
