@@ -44,7 +44,9 @@ runs with ``--only``; their rows give the flow's figures. R9 is the
 bank's tree evened out by ECO on R5's routed database (``aa5976f``), B12
 a run of nine checks with ``--only`` on it, and V12 a run of
 ``--only slack,clocks,electrical`` on T29 with R9's views; FL10 (T29 and
-R9) has no row (``r21_bank_clock_balance.rst``). R5 and T22 are R4 and T21 built
+R9) has no row (``r21_bank_clock_balance.rst``). B13, the bench check of
+the four configurations with ``--only bench`` on ``4ba471a``, is not a
+layout run and has no row (``r22_one_bank_rate.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -210,3 +212,6 @@ The records:
 * ``r21_bank_clock_balance.rst``: the bank's tree evened out by ECO on
   R5's routed database (R9), 26.2 ps at sign-off (B12), and the top of T29
   timed on it (V12, FL10).
+* ``r22_one_bank_rate.rst``: the one-bank rate of each row of banks, the
+  workload run's new measurement of it (B13), and the register access
+  bound.
