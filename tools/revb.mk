@@ -200,10 +200,14 @@ revb-scan-shift: $(TOPB_FINAL)/$(TOP_NAME).def $(BANKB_FINAL)/$(BANK_TOP).def
 	  scan-shift-occ_bank scan-shift-occ_validator
 
 # ---- Sign-off ----------------------------------------------------------------
-# Each level's revision B configuration, the bank first.
+# Each level's revision B configuration, the bank first, then the own checks:
+# flat timing, scan shift and the target script on revision B's layouts and
+# runs (threshold share and drop of each level, their sums, the clock
+# targets, and each ECO's touched instances against 4% of its level).
 revb-signoff: revb
 	$(SIGNOFF_EXE) run signoff/occ_bank_revb.toml -j 4 $(SIGNOFF_ARGS)
 	$(SIGNOFF_EXE) run signoff/occ_validator_revb.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory revb-checks
 
 revb-checks: revb-flat-timing revb-scan-shift
+	$(PYTHON) checks/targets_check.py --revision B --pending signoff/pending

@@ -11,10 +11,12 @@
 # allow sizing, threshold-voltage swaps, buffering and moves on at most 4% of
 # the level's instances. So:
 #   - every clock net and every cell that drives one is dont_touch;
-#   - the repair rebuilds no logic, copies no register and leaves the clock
-#     tree alone (no last-gasp step, no register clock moves);
-#   - instances that are added, removed, resized or moved are counted
-#     against the start database and written to revb_touched.rpt.
+#   - the repair rebuilds no logic, swaps no pins, clones no gates, copies
+#     no register and leaves the clock tree alone (no last-gasp step, no
+#     register clock moves);
+#   - instances that are added or removed, and those whose master, place or
+#     pin connections changed, are counted against the start database and
+#     written to revb_touched.rpt, with the pin swaps among them.
 # ECO_SDC names the revision B functional constraints.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -30,11 +32,26 @@ set block   [ord::get_db_block]
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # ---- Start state -----------------------------------------------------------
-# Name, master and place of every instance that is not a filler, so that the
-# touched count leaves the fillers out, which come out and go back.
+# Name, master, place and signal pin connections of every instance that is
+# not a filler, so that the touched count leaves the fillers out, which come
+# out and go back.
 proc revb_is_filler {inst} {
   set master [$inst getMaster]
   return [expr {[$master getType] eq "CORE_SPACER"}]
+}
+
+# Pin name and net name of each signal pin, in the master's pin order.
+proc revb_connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [$mterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
 }
 
 set ::revb_start [dict create]
@@ -44,7 +61,8 @@ foreach inst [$block getInsts] {
   }
   set location [$inst getLocation]
   dict set ::revb_start [$inst getName] \
-    [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1]]
+    [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1] \
+       [revb_connections $inst]]
 }
 
 # ---- Clock tree frozen -----------------------------------------------------
@@ -77,7 +95,8 @@ report_worst_slack -min
 # breaks: with revision A's margin of 8 ps the repair also pads every end
 # that meets hold narrowly (1,003 buffers in the bank's first trial, 3% of
 # its instances), which the ECO's budget of 4% cannot carry.
-set repair_args [list -skip_remap -skip_last_gasp -copy_registers off]
+set repair_args [list -skip_remap -skip_pin_swap -skip_gate_cloning -skip_last_gasp \
+  -copy_registers off]
 remove_fillers
 repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin -0.001 \
   -more_rounds -extract_args $extract_args -repair_args $repair_args
@@ -89,9 +108,13 @@ check_placement -verbose
 detailed_route -check_only -output_drc $reports/revb_route_check.rpt
 extract_parasitics {*}$extract_args
 
+# An instance counts once however many of its master, place and pins
+# changed. Pins that carry the same nets in another order are a pin swap.
 set added 0
 set resized 0
 set moved 0
+set rewired 0
+set swapped 0
 set kept 0
 set seen [dict create]
 foreach inst [$block getInsts] {
@@ -104,7 +127,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set seen $name 1
-  lassign [dict get $::revb_start $name] master x y
+  lassign [dict get $::revb_start $name] master x y pins
   set location [$inst getLocation]
   set touched 0
   if {[[$inst getMaster] getName] ne $master} {
@@ -114,6 +137,16 @@ foreach inst [$block getInsts] {
   if {[lindex $location 0] != $x || [lindex $location 1] != $y} {
     incr moved
     set touched 1
+  }
+  set now [revb_connections $inst]
+  if {$now ne $pins} {
+    incr rewired
+    set touched 1
+    set nets_before [lsort [lmap {pin net} $pins {set net}]]
+    set nets_now [lsort [lmap {pin net} $now {set net}]]
+    if {[[$inst getMaster] getName] eq $master && $nets_now eq $nets_before} {
+      incr swapped
+    }
   }
   if {!$touched} {
     incr kept
@@ -143,6 +176,8 @@ puts $touched_file "added $added"
 puts $touched_file "removed $removed"
 puts $touched_file "resized $resized"
 puts $touched_file "moved $moved"
+puts $touched_file "pins rewired $rewired"
+puts $touched_file "pins swapped $swapped"
 puts $touched_file "touched $touched_count"
 puts $touched_file [format "touched share %.2f %%" $share]
 close $touched_file
