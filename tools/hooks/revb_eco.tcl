@@ -40,7 +40,8 @@ proc revb_is_filler {inst} {
   return [expr {[$master getType] eq "CORE_SPACER"}]
 }
 
-# Pin name and net name of each signal pin, in the master's pin order.
+# Pin name and net name of each signal pin, sorted by pin name, since a
+# resized cell's master may list its pins in another order.
 proc revb_connections {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -49,9 +50,9 @@ proc revb_connections {inst} {
       continue
     }
     set net [$iterm getNet]
-    lappend pins [$mterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    lappend pins [list [$mterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]]
   }
-  return $pins
+  return [concat {*}[lsort -index 0 $pins]]
 }
 
 set ::revb_start [dict create]
