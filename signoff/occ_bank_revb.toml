@@ -3,10 +3,11 @@
 # ============================================================================
 # Revision B is revision A's routed bank after a timing ECO
 # (tools/revb.mk, tools/hooks/revb_eco.tcl), timed with the constraints
-# that eco/revb/clock_period.patch gives. The limits are revision A's; the
-# [frozen] table and the goals below are revision B's own.
+# that eco/revb/clock_period.patch gives. The limits are revision A's and
+# revision B's own (the period and the bound on touched instances); the
+# [frozen] table is revision B's.
 
-include = "signoff/occ_bank.limits.toml"
+include = ["signoff/occ_bank.limits.toml", "signoff/occ_bank_revb.limits.toml"]
 design  = "designs/occ_bank_revb.json"
 
 # ---- Modes -------------------------------------------------------------------
@@ -55,29 +56,6 @@ gds   = "build/revb/occ_bank/final/occ_bank.gds"
 start  = "build/occ_bank/final/occ_bank.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B is a timing ECO on revision A's routed database; logic, floorplan, pins and clock tree are frozen"
-
-# Revision B's own targets: clk at 1.05 GHz at least, and each kind of
-# change within 4% of the bank's 33,697 instances (the ECO's own report
-# adds them up, fillers left out).
-[[goal]]
-figure = "period_ns"
-max    = 0.9524
-
-[[goal]]
-figure = "cells_added"
-max    = 1347
-
-[[goal]]
-figure = "cells_removed"
-max    = 1347
-
-[[goal]]
-figure = "cells_resized"
-max    = 1347
-
-[[goal]]
-figure = "cells_moved"
-max    = 1347
 
 # ---- Scan ----------------------------------------------------------------------
 # The flip-flops are swapped for scan flip-flops after the floorplan and

@@ -3,11 +3,13 @@
 # ============================================================================
 # Revision B is revision A's routed top after a timing ECO (tools/revb.mk,
 # tools/hooks/revb_eco.tcl), with the banks of revision B, timed with the
-# constraints that eco/revb/clock_period.patch gives. The limits and the
-# supply bumps are revision A's; the [frozen] table and the goals below are
-# revision B's own.
+# constraints that eco/revb/clock_period.patch gives. The limits are
+# revision A's and revision B's own (the period and the bound on touched
+# instances), and the supply bumps revision A's; the [frozen] table and the
+# goal below are revision B's.
 
-include = ["signoff/occ_validator.limits.toml", "signoff/occ_validator.bumps.toml"]
+include = ["signoff/occ_validator.limits.toml", "signoff/occ_validator_revb.limits.toml",
+           "signoff/occ_validator.bumps.toml"]
 design  = "designs/occ_validator_revb.json"
 
 # The top holds eight banks and about 113,000 cells of its own, so every
@@ -182,13 +184,6 @@ reason = "test_mode bypasses both reset synchronizers; the tester holds the rese
 start  = "build/occ_validator/final/occ_validator.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B is a timing ECO on revision A's routed database; logic, floorplan, macros, pins and clock tree are frozen"
-
-# Revision B's own targets: clk at 1.05 GHz at least, and each kind of
-# change within 4% of the top's instances without fillers (the ECO's own
-# report adds them up).
-[[goal]]
-figure = "period_ns"
-max    = 0.9524
 
 # Sustained uncontended eight-write batches in a random bank order
 [[goal]]
