@@ -30,6 +30,7 @@ MODE             = "func"
 BANK_MASTER      = "occ_bank"
 BANK_COUNT       = 8
 IR_AGREEMENT     = 0.001     # percentage points, rail items against ir_drop_pct
+ECO_TOUCHED_PCT  = 4.0       # revision B: touched instances, percent of the start's
 
 # Cell classes that carry no logic
 PHYSICAL_ONLY    = {"SPACER", "WELLTAP", "ENDCAP", "ANTENNACELL"}
@@ -285,6 +286,9 @@ class Context:
     def report(self, level):
         return self.lazy(("report", level), lambda: read_report(self.report_path(level), self.layout(level)))
 
+    def touched_path(self, level):
+        return self.arguments.bank_touched if level == "occ_bank" else self.arguments.top_touched
+
     def drops(self, level):
         return self.lazy(("drops", level), lambda: rail_drops(self.report(level), self.report_path(level)))
 
@@ -312,7 +316,7 @@ def check_slvt(level):
         share = count.share()
         notes.append(", ".join(f"{name} {number}" for name, number in sorted(count.flavours.items()))
                      + f" of {count.logic} logic cells")
-        return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST)
+        return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST), {"": round(share, 2)}
     return check
 
 
@@ -325,7 +329,7 @@ def check_slvt_all(context):
     slvt = top.slvt + top.banks * bank.slvt
     notes.append(f"{slvt} SLVT of {logic} logic cells, the top's and {top.banks} banks'")
     share = 100.0 * slvt / logic
-    return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST)
+    return share <= SLVT_MOST, pct(share), "<=" + pct(SLVT_MOST), {"": round(share, 2)}
 
 
 # ---- IR drop ---------------------------------------------------------------
@@ -338,7 +342,8 @@ def check_ir_level(level):
     def check(context):
         drops = context.drops(level)
         share = IR_SHARE[level]
-        return max(drops.values()) <= share, rails_text(drops), "<=" + pct(share, 3)
+        return (max(drops.values()) <= share, rails_text(drops), "<=" + pct(share, 3),
+                {rail: round(value, 3) for rail, value in drops.items()})
     return check
 
 
@@ -348,7 +353,8 @@ def check_ir_total(context):
     if set(bank) != set(top):
         raise Unmeasured(f"the bank's rails {sorted(bank)} and the top's {sorted(top)} differ")
     total = {rail: bank[rail] + top[rail] for rail in bank}
-    return max(total.values()) <= IR_TOTAL, rails_text(total), "<=" + pct(IR_TOTAL, 3)
+    return (max(total.values()) <= IR_TOTAL, rails_text(total), "<=" + pct(IR_TOTAL, 3),
+            {rail: round(value, 3) for rail, value in total.items()})
 
 
 # ---- Clocks of each level --------------------------------------------------
@@ -359,7 +365,7 @@ def check_level_skew(level, bound):
         skew = 1000.0 * figure(report, "clock_skew_ns", context.report_path(level))
         if bound is None:
             return None, ps(skew), "none-stated"
-        return skew <= bound, ps(skew), "<=" + ps(bound)
+        return skew <= bound, ps(skew), "<=" + ps(bound), {"": round(skew, 1)}
     return check
 
 
@@ -379,6 +385,7 @@ def check_across_skew(context):
     """Worst clock arrival difference between a top register and a bank register."""
     values = []
     worst = 0.0
+    figures = {}
     for corner in context.arguments.flat_corners:
         result, path = context.flat(corner)
         entry = flat_clock(result, "clk", path)
@@ -389,7 +396,8 @@ def check_across_skew(context):
                      f"top_skew_ps {entry.get('top_skew_ps')}, bank_skew_ps {entry.get('bank_skew_ps')}")
         worst = max(worst, skew)
         values.append(f"{corner}:{ps(skew)}")
-    return worst <= ACROSS_SKEW, ",".join(values), "<=" + ps(ACROSS_SKEW)
+        figures[corner] = round(skew, 1)
+    return worst <= ACROSS_SKEW, ",".join(values), "<=" + ps(ACROSS_SKEW), figures
 
 
 def check_across_insertion(clock):
@@ -410,6 +418,48 @@ def check_across_all_skew(clock):
             result, path = context.flat(corner)
             values.append(f"{corner}:{ps(flat_number(flat_clock(result, clock, path), 'all_skew_ps', path))}")
         return None, ",".join(values), "none-stated"
+    return check
+
+
+# ---- Instances that revision B's ECO touched ---------------------------------
+
+TOUCHED_KEYS = ["instances at the start (no fillers)", "added", "removed", "resized", "moved",
+                "pins rewired", "pins swapped", "touched", "touched share"]
+
+
+def read_touched(path):
+    """The ECO's count of touched instances: one 'key value' line for each key."""
+    if not path.is_file():
+        raise Unmeasured(f"no touched-instance report {shown(path)}")
+    values = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = re.fullmatch(r"([a-z() ]+?) (\d+(?:\.\d+)?)( %)?", line.strip())
+        if not match or match.group(1) not in TOUCHED_KEYS or match.group(1) in values:
+            raise Unmeasured(f"{shown(path)}, line {number}: '{line[:60]}' is not a count")
+        values[match.group(1)] = float(match.group(2))
+    missing = [key for key in TOUCHED_KEYS if key not in values]
+    if missing:
+        raise Unmeasured(f"{shown(path)} gives no {', '.join(missing)}")
+    start = values["instances at the start (no fillers)"]
+    if start <= 0:
+        raise Unmeasured(f"{shown(path)} counts no instance at the start")
+    return values
+
+
+def check_touched(level):
+    def check(context):
+        path = context.touched_path(level)
+        values = context.lazy(("touched", level), lambda: read_touched(path))
+        start = int(values["instances at the start (no fillers)"])
+        bound = math.floor(ECO_TOUCHED_PCT / 100.0 * start)
+        touched = int(values["touched"])
+        swaps = int(values["pins swapped"])
+        notes.append(", ".join(f"{key} {values[key]:g}" for key in TOUCHED_KEYS[1:-2]))
+        if swaps:
+            notes.append(f"{swaps} pin swaps, which the ECO may not make")
+        share = 100.0 * touched / start
+        return (touched <= bound and swaps == 0, f"{touched}({pct(share)}),swaps:{swaps}",
+                f"<={bound},swaps:0", {"": touched})
     return check
 
 
@@ -436,43 +486,110 @@ ITEMS = [
     ("reg_clk_insertion_all",    check_across_insertion("reg_clk")),
 ]
 
+# Revision B's ECO only
+ECO_ITEMS = [
+    ("eco_touched_bank",         check_touched("occ_bank")),
+    ("eco_touched_top",          check_touched("occ_validator")),
+]
+
+
+REVISIONS = {
+    "A": {"bank_def": "build/occ_bank/final/occ_bank.def",
+          "top_def": "build/occ_validator/final/occ_validator.def",
+          "bank_report": "build/signoff/occ_bank/report.json",
+          "top_report": "build/signoff/occ_validator/report.json",
+          "flat": "build/flat"},
+    "B": {"bank_def": "build/revb/occ_bank/final/occ_bank.def",
+          "top_def": "build/revb/occ_validator/final/occ_validator.def",
+          "bank_report": "build/signoff/occ_bank_revb/report.json",
+          "top_report": "build/signoff/occ_validator_revb/report.json",
+          "flat": "build/revb/flat",
+          "bank_touched": "build/occ_bank/orfs/reports/asap7/occ_bank/revb/revb_touched.rpt",
+          "top_touched": "build/occ_validator/reports/asap7/occ_validator/revb/revb_touched.rpt"},
+}
+
 
 def arguments_of(argv):
     parser = argparse.ArgumentParser(description="Threshold, IR drop and clock targets of both levels.")
-    parser.add_argument("--bank-def", type=Path, default=ROOT / "build/occ_bank/final/occ_bank.def",
-                        help="the bank's final DEF")
-    parser.add_argument("--top-def", type=Path, default=ROOT / "build/occ_validator/final/occ_validator.def",
-                        help="the top's final DEF")
-    parser.add_argument("--bank-report", type=Path, default=ROOT / "build/signoff/occ_bank/report.json",
-                        help="the bank's sign-off report")
-    parser.add_argument("--top-report", type=Path, default=ROOT / "build/signoff/occ_validator/report.json",
-                        help="the top's sign-off report")
-    parser.add_argument("--flat", type=Path, default=ROOT / "build/flat",
-                        help="folder of the flat timing results, CORNER_MODE.json")
+    parser.add_argument("--revision", choices=sorted(REVISIONS), default="A",
+                        help="revision whose layouts and runs are read by default; B adds the ECO's "
+                             "touched-instance items")
+    parser.add_argument("--bank-def", type=Path, help="the bank's final DEF")
+    parser.add_argument("--top-def", type=Path, help="the top's final DEF")
+    parser.add_argument("--bank-report", type=Path, help="the bank's sign-off report")
+    parser.add_argument("--top-report", type=Path, help="the top's sign-off report")
+    parser.add_argument("--flat", type=Path, help="folder of the flat timing results, CORNER_MODE.json")
+    parser.add_argument("--bank-touched", type=Path, help="revision B: the bank ECO's touched-instance report")
+    parser.add_argument("--top-touched", type=Path, help="revision B: the top ECO's touched-instance report")
     parser.add_argument("--corners", nargs="+", default=CORNERS, help="corners of the sign-off reports")
     parser.add_argument("--flat-corners", nargs="+", default=FLAT_CORNERS, help="corners of flat timing")
     parser.add_argument("--only", nargs="+", metavar="ITEM", help="run these items alone")
     parser.add_argument("--pending", type=Path,
-                        help="list of open items, one a row, each row starting with the item's name")
+                        help="list of open items, one a row: the item's name, then the figure that it "
+                             "was last recorded at, then the reason")
     arguments = parser.parse_args(argv)
-    known = {name for name, _ in ITEMS}
+    defaults = REVISIONS[arguments.revision]
+    for key in ("bank_def", "top_def", "bank_report", "top_report", "flat", "bank_touched", "top_touched"):
+        if getattr(arguments, key) is None and key in defaults:
+            setattr(arguments, key, ROOT / defaults[key])
+    known = {name for name, _ in items_of(arguments)}
     unknown = set(arguments.only or []) - known
     if unknown:
-        parser.error(f"no item {', '.join(sorted(unknown))}")
+        parser.error(f"no item {', '.join(sorted(unknown))} at revision {arguments.revision}")
     return arguments
 
 
+def items_of(arguments):
+    return ITEMS + (ECO_ITEMS if arguments.revision == "B" else [])
+
+
+# ---- Pending list ------------------------------------------------------------
+# A row names an item, then the figure that a run recorded for it: a number
+# with its unit (ps or %), optionally followed by 'at' and a corner (SS, FF)
+# or a rail (VDD, VSS), several joined by 'and' or commas. A row of an item
+# that prints no figure, such as an item of the sign-off command, needs none.
+
+PENDING_FIGURE = re.compile(r"\s*(?:,|and)?\s*(\d+(?:\.\d+)?)\s*(?:ps|%)(?:\s+at\s+(SS|FF|VDD|VSS)\b)?")
+CORNER_KEYS = {"SS": "slow", "FF": "fast"}
+
+
 def pending_items(path):
+    """Each listed name with the figures that its row records, {} if none."""
     if path is None:
-        return set()
+        return {}
     if not path.is_file():
         raise SystemExit(f"no pending list {path}")
-    names = set()
+    rows = {}
     for line in path.read_text().splitlines():
-        words = line.split()
-        if words and not words[0].startswith("#"):
-            names.add(words[0])
-    return names
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        rest = words[1] if len(words) > 1 else ""
+        figures = {}
+        position = 0
+        while True:
+            match = PENDING_FIGURE.match(rest, position)
+            if not match:
+                break
+            key = CORNER_KEYS.get(match.group(2), match.group(2) or "")
+            figures[key] = float(match.group(1))
+            position = match.end()
+        rows[words[0]] = figures
+    return rows
+
+
+def against_pending(name, figures, recorded):
+    """None if each figure is no worse than the one that the row records,
+    else the reason why the item is not open."""
+    if not recorded:
+        return f"the pending row of {name} records no figure"
+    for key, value in sorted(figures.items()):
+        limit = recorded.get(key, recorded.get(""))
+        if limit is None:
+            return f"the pending row of {name} records no figure for {key or 'the item'}"
+        if value > limit + 1e-9:
+            return f"{value:g}{' at ' + key if key else ''} is worse than the {limit:g} that the pending row records"
+    return None
 
 
 def main(argv):
@@ -480,12 +597,16 @@ def main(argv):
     context = Context(arguments)
     pending = pending_items(arguments.pending)
     counts = {"PASS": 0, "FAIL": 0, "OPEN": 0, "INFO": 0}
-    for name, check in ITEMS:
+    for name, check in items_of(arguments):
         if arguments.only and name not in arguments.only:
             continue
         notes.clear()
+        figures = {}
         try:
-            ok, value, limit = check(context)
+            result = check(context)
+            ok, value, limit = result[:3]
+            if len(result) > 3:
+                figures = result[3]
         except Unmeasured as error:
             ok, value, limit = False, "unmeasured", "-"
             notes.append(str(error))
@@ -493,16 +614,22 @@ def main(argv):
             ok, value, limit = False, "error", "-"
             notes.append(traceback.format_exc().rstrip())
         verdict = "INFO" if ok is None else "PASS" if ok else "FAIL"
-        # A measured miss that the pending list names stays open; a figure
-        # that could not be measured fails whether listed or not.
+        # A measured miss that the pending list names stays open while it is
+        # no worse than the figure that its row records; a worse figure, or
+        # one that could not be measured, fails whether listed or not.
         if verdict == "FAIL" and name in pending and value not in ("unmeasured", "error"):
-            verdict = "OPEN"
+            reason = against_pending(name, figures, pending[name])
+            if reason is None:
+                verdict = "OPEN"
+            else:
+                notes.append(reason)
         counts[verdict] += 1
         print(f"{verdict} {name} {value} {limit}", flush=True)
         for note in notes:
             print(f"  {name}: {note}", file=sys.stderr, flush=True)
     open_text = f", {counts['OPEN']} open and listed as pending" if arguments.pending else ""
-    print(f"{counts['PASS']} passed, {counts['FAIL']} failed{open_text}, {counts['INFO']} without a stated target")
+    print(f"revision {arguments.revision}: {counts['PASS']} passed, {counts['FAIL']} failed{open_text}, "
+          f"{counts['INFO']} without a stated target")
     return 1 if counts["FAIL"] else 0
 
 

@@ -25,6 +25,7 @@ TOP_ARRIVAL_NS = {"clk": {"SS": 0.277, "TT": 0.194, "FF": 0.147},
                   "reg_clk": {"SS": 0.125, "TT": 0.088, "FF": 0.067}}
 FLAT_LATENCY   = {"slow": ([268.0, 286.0], [263.0, 297.0], [120.0, 131.0]),
                   "fast": ([142.0, 152.0], [139.0, 158.0], [64.0, 70.0])}
+TOUCHED        = {"occ_bank": (33697, 12, 0, 150, 30, 40), "occ_validator": (138673, 40, 2, 300, 60, 90)}
 
 
 # ============================================================================
@@ -64,6 +65,17 @@ def flat_result(corner):
                         "all_skew_ps": register[1] - register[0]},
         },
     }
+
+
+def touched_report(level, start=None, added=None, swapped=0):
+    """An ECO's touched-instance report in the layout that revb_eco.tcl writes."""
+    first, new, removed, resized, moved, rewired = TOUCHED[level]
+    start = first if start is None else start
+    new = new if added is None else added
+    touched = new + removed + max(resized, moved, rewired)
+    return (f"instances at the start (no fillers) {start}\nadded {new}\nremoved {removed}\n"
+            f"resized {resized}\nmoved {moved}\npins rewired {rewired}\npins swapped {swapped}\n"
+            f"touched {touched}\ntouched share {100.0 * touched / start:.2f} %\n")
 
 
 # ============================================================================
@@ -192,8 +204,8 @@ def flat_missing(corner):
 # ============================================================================
 
 def run(out, inputs):
-    command = [sys.executable, str(CHECK)]
-    for option in ("bank_def", "top_def", "bank_report", "top_report", "flat"):
+    command = [sys.executable, str(CHECK), "--revision", "B"]
+    for option in ("bank_def", "top_def", "bank_report", "top_report", "flat", "bank_touched", "top_touched"):
         command += [f"--{option.replace('_', '-')}", str(inputs[option])]
     if inputs.get("pending"):
         command += ["--pending", str(inputs["pending"])]
@@ -272,10 +284,13 @@ def main():
 
     good = {"bank_def": arguments.bank_def, "top_def": arguments.top_def,
             "bank_report": out / "good_bank_report.json", "top_report": out / "good_top_report.json",
-            "flat": out / "good_flat"}
+            "flat": out / "good_flat", "bank_touched": out / "good_bank_touched.rpt",
+            "top_touched": out / "good_top_touched.rpt"}
     write_json(good["bank_report"], bank)
     write_json(good["top_report"], top)
     write_flats(good["flat"], flats)
+    good["bank_touched"].write_text(touched_report("occ_bank"))
+    good["top_touched"].write_text(touched_report("occ_validator"))
 
     # ---- Cases -------------------------------------------------------------
     # Each case: items, what it changes, and the verdict that the items must give.
@@ -318,20 +333,43 @@ def main():
         (["reg_clk_skew_all", "reg_clk_insertion_all"], {"flat": flat_edit("slow", "reg_clk", None, None)}, "FAIL"),
         (["reg_clk_insertion_all"],  {"flat": flat_edit("fast", "reg_clk", "all_latency_ps", "64..70")}, "FAIL"),
         (["clk_skew_across"],        {"flat": lambda flats: dict(flats, fast="{\"corner\": \"fast\"")}, "FAIL"),
-        # Pending list: a measured miss that it names is open, anything else still fails
+        # Revision B's touched instances: within 4% of the start and no pin swap
+        (["eco_touched_bank"],       {"bank_touched": lambda: touched_report("occ_bank", added=1100)}, "PASS"),
+        (["eco_touched_bank"],       {"bank_touched": lambda: touched_report("occ_bank", added=1200)}, "FAIL"),
+        (["eco_touched_top"],        {"top_touched": lambda: touched_report("occ_validator", added=5300)}, "FAIL"),
+        (["eco_touched_top"],        {"top_touched": lambda: touched_report("occ_validator", swapped=2)}, "FAIL"),
+        (["eco_touched_bank"],       {"bank_touched": lambda: touched_report("occ_bank").replace(
+                                          "pins swapped 0\n", "")}, "FAIL"),
+        (["eco_touched_bank"],       {"bank_touched": lambda: touched_report("occ_bank") + "cells moved 3\n"}, "FAIL"),
+        (["eco_touched_top"],        {"top_touched": None}, "FAIL"),
+        # Pending list: a measured miss that it names is open while it is no
+        # worse than the figure that its row records; anything else still fails
         (["clk_skew_bank"],          {"bank_report": lambda: set_figure(bank, "clock_skew_ns", 0.045),
                                       "pending": lambda: "clk_skew_bank  45.0 ps against 30 ps\n"}, "OPEN"),
+        (["clk_skew_bank"],          {"bank_report": lambda: set_figure(bank, "clock_skew_ns", 0.045),
+                                      "pending": lambda: "clk_skew_bank  40.0 ps against 30 ps\n"}, "FAIL"),
+        (["clk_skew_bank"],          {"bank_report": lambda: set_figure(bank, "clock_skew_ns", 0.045),
+                                      "pending": lambda: "clk_skew_bank  listed\n"}, "FAIL"),
+        (["clk_skew_across"],        {"flat": flat_edit("fast", "clk", "bank_latency_ps", [139.0, 175.0]),
+                                      "bank_report": lambda: set_figure(bank, "clock_skew_ns", 0.025),
+                                      "pending": lambda: "clk_skew_across  40.0 ps at SS and 35.0 ps at FF\n"},
+                                     "OPEN"),
+        (["clk_skew_across"],        {"flat": flat_edit("fast", "clk", "bank_latency_ps", [139.0, 175.0]),
+                                      "pending": lambda: "clk_skew_across  40.0 ps at SS and 30.0 ps at FF\n"},
+                                     "FAIL"),
+        (["ir_top"],                 {"top_report": lambda: set_drop(top, "VSS", 1.6),
+                                      "pending": lambda: "ir_top  1.55 % at VSS and 1.21 % at VDD\n"}, "FAIL"),
         (["clk_skew_bank"],          {"bank_report": lambda: drop_figure(bank, "clock_skew_ns"),
-                                      "pending": lambda: "clk_skew_bank  listed\n"}, "FAIL"),
+                                      "pending": lambda: "clk_skew_bank  45.0 ps\n"}, "FAIL"),
         (["slvt_bank"],              {"bank_def": lambda: with_slvt(bank_text, kit, 29.0),
-                                      "pending": lambda: "clk_skew_bank  listed\n"}, "FAIL"),
+                                      "pending": lambda: "clk_skew_bank  45.0 ps\n"}, "FAIL"),
     ]
 
     print(f"{'case':28} {'item':22} {'good':5} {'bad':8} verdict")
     good_dir = out / "good"
     good_dir.mkdir(exist_ok=True)
     _, good_verdicts = run(good_dir, good)
-    for item, _ in check.ITEMS:
+    for item, _ in check.ITEMS + check.ECO_ITEMS:
         print(f"{'good':28} {item:22} {good_verdicts.get(item, 'MISSING').split()[0]}")
 
     faults = 0
@@ -343,8 +381,8 @@ def main():
         for name, edit in edits.items():
             if edit is None:
                 inputs[name] = case_dir / f"absent_{name}"
-            elif name == "pending":
-                inputs[name] = case_dir / "pending"
+            elif name in ("pending", "bank_touched", "top_touched"):
+                inputs[name] = case_dir / Path(str(good.get(name, name))).name
                 inputs[name].write_text(edit())
             elif name == "flat":
                 inputs[name] = case_dir / "flat"
