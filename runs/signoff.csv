@@ -12,7 +12,7 @@ occ_bank,excepted_endpoints,0
 occ_bank,exceptions,2
 occ_bank,hold_slack_ns,0.006859
 occ_bank,period_ns,1
-occ_bank,power_mw,48.987
+occ_bank,power_mw,47.6425
 occ_bank,setup_slack_ns,0.042373
 occ_bank,synth_cells,22914
 occ_bank,timed_endpoints,39282
@@ -23,15 +23,16 @@ occ_bank_revb,bench_cycles,11794
 occ_bank_revb,bench_random_order_commit_interval_cycles,9
 occ_bank_revb,bench_single_bank_north_commit_interval_cycles,35
 occ_bank_revb,bench_single_bank_south_commit_interval_cycles,40
-occ_bank_revb,cell_area_um2,5455.43
+occ_bank_revb,cell_area_um2,5455.47
+occ_bank_revb,cells_touched,51
 occ_bank_revb,core_area_um2,15407
 occ_bank_revb,die_area_um2,15950.1
 occ_bank_revb,excepted_endpoints,0
 occ_bank_revb,exceptions,2
 occ_bank_revb,hold_slack_ns,0.006177
 occ_bank_revb,period_ns,0.952
-occ_bank_revb,power_mw,50.8124
-occ_bank_revb,setup_slack_ns,0.012283
+occ_bank_revb,power_mw,49.4003
+occ_bank_revb,setup_slack_ns,0.015919
 occ_bank_revb,synth_cells,22914
 occ_bank_revb,timed_endpoints,39282
 occ_bank_revb,wire_length_um,304233
@@ -61,7 +62,8 @@ occ_validator_revb,bench_cycles,11794
 occ_validator_revb,bench_random_order_commit_interval_cycles,9
 occ_validator_revb,bench_single_bank_north_commit_interval_cycles,35
 occ_validator_revb,bench_single_bank_south_commit_interval_cycles,40
-occ_validator_revb,cell_area_um2,18309
+occ_validator_revb,cell_area_um2,18308
+occ_validator_revb,cells_touched,236
 occ_validator_revb,core_area_um2,252888
 occ_validator_revb,die_area_um2,252888
 occ_validator_revb,excepted_endpoints,498
@@ -70,8 +72,8 @@ occ_validator_revb,hold_slack_ns,0.011315
 occ_validator_revb,max_delays_ns,15.952
 occ_validator_revb,multicycles,19
 occ_validator_revb,period_ns,0.952
-occ_validator_revb,power_mw,476.96
-occ_validator_revb,setup_slack_ns,0.011308
+occ_validator_revb,power_mw,452.183
+occ_validator_revb,setup_slack_ns,0.012148
 occ_validator_revb,synth_cells,43772
 occ_validator_revb,timed_endpoints,96902
-occ_validator_revb,wire_length_um,2.38795e+06
+occ_validator_revb,wire_length_um,2.38791e+06
