@@ -46,7 +46,13 @@ a run of nine checks with ``--only`` on it, and V12 a run of
 ``--only slack,clocks,electrical`` on T29 with R9's views; FL10 (T29 and
 R9) has no row (``r21_bank_clock_balance.rst``). B13, the bench check of
 the four configurations with ``--only bench`` on ``4ba471a``, is not a
-layout run and has no row (``r22_one_bank_rate.rst``). R5 and T22 are R4 and T21 built
+layout run and has no row (``r22_one_bank_rate.rst``). E7 and E8 are
+revision B's ECO again on R5 and T29 with no pin swaps, BB6 and VB6 their
+whole runs, B14 and B16 the bank's whole runs on R5 after the bench's
+change (B14 failed its record check on power alone), and V16 the top's
+whole run on T29; B15 and V15 ran ``--only power,ir`` and have no row,
+nor have FL11 and FL12, the flat timing runs of revisions B and A
+(``r23_revision_b_again.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -157,6 +163,12 @@ timing run and has no row.
    R9  aa5976f occ_bank      GDS        met   0       +6.2  0        0   31,707
    B12 aa5976f occ_bank      sign-off   +44.1 0       +5.7  0        0   31,707  5,455.5
    V12 aa5976f occ_validator sign-off   +25.4 0       +11.3              131,976
+   B14 4ba471a occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   E7  da0c834 occ_bank      ECO        +6.7  0       +8.2           0   31,707
+   E8  da0c834 occ_validator ECO        +5.2  0       +11.5          0   131,994
+   BB6 947fded occ_bank      sign-off   +15.9 0       +6.2  0        0   31,707  5,455.5
+   VB6 947fded occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
+   B16 947fded occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
