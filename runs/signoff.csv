@@ -51,7 +51,7 @@ occ_validator,hold_slack_ns,0.011316
 occ_validator,max_delays_ns,16
 occ_validator,multicycles,19
 occ_validator,period_ns,1
-occ_validator,power_mw,458.982
+occ_validator,power_mw,435.397
 occ_validator,setup_slack_ns,0.02542
 occ_validator,synth_cells,43772
 occ_validator,timed_endpoints,96902
