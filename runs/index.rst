@@ -50,7 +50,7 @@ layout run and has no row (``r22_one_bank_rate.rst``). E7 and E8 are
 revision B's ECO again on R5 and T29 with no pin swaps, BB6 and VB6 their
 whole runs, B14 and B16 the bank's whole runs on R5 after the bench's
 change (B14 failed its record check on power alone), and V16 the top's
-whole run on T29; B15 and V15 ran ``--only power,ir`` and have no row,
+whole run on T29, which recorded the top's power on the new workload; B15 and V15 ran ``--only power,ir`` and have no row,
 nor have FL11 and FL12, the flat timing runs of revisions B and A
 (``r23_revision_b_again.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
@@ -169,6 +169,7 @@ timing run and has no row.
    BB6 947fded occ_bank      sign-off   +15.9 0       +6.2  0        0   31,707  5,455.5
    VB6 947fded occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
    B16 947fded occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V16 947fded occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -227,3 +228,7 @@ The records:
 * ``r22_one_bank_rate.rst``: the one-bank rate of each row of banks, the
   workload run's new measurement of it (B13), and the register access
   bound.
+* ``r23_revision_b_again.rst``: revision B's ECO again with no pin swaps
+  (E7, E8), its whole runs with the locked revision B limits (BB6, VB6),
+  revision A's runs on the new workload (B14 to B16, V15, V16), and the
+  own checks of both revisions.
