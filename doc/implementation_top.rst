@@ -505,30 +505,34 @@ revision A's repair on the routes, in the stock flow's variant ``revb``:
 * Every clock net, and every cell that drives one, is held, so that the
   clock tree stays as built.
 * The setup repair sizes, swaps threshold voltages, buffers and moves, but
-  rebuilds no logic, copies no register and makes no change to the clock
-  tree. A round that makes timing worse is undone.
+  rebuilds no logic, swaps no pins, clones no gates, copies no register
+  and makes no change to the clock tree. A round that makes timing worse
+  is undone.
 * Hold is repaired only where the ECO breaks it. Revision A left hold met
   with its margin, and hold does not depend on the period.
-* Instances added, removed, resized and moved against the start are
-  counted, fillers aside, against the budget of 4% of each level's
-  instances.
+* Instances added or removed, and those whose master, place or pin
+  connections changed, are counted against the start, fillers aside, and
+  the target script holds them to 4% of each level's instances with no
+  pin swap.
 
 Revision B has a sign-off configuration for each level with revision A's
-limits and supply bumps, a frozen table that holds ports, logic, clock
-tree, pins, pin order and outline to revision A's final layout, and a goal
-on the period. Its figures are in ``runs/r14_revision_b.rst`` and, for
-the layout of T29, ``runs/r16_drain_turns.rst``.
+limits and supply bumps, the locked revision B limits (the period, and
+sign-off's added, removed, resized and moved counts summed within 4% of
+the level's instances), and a frozen table that holds ports, logic, clock
+tree, pins, pin order and outline to revision A's final layout. Its
+figures are in ``runs/r23_revision_b_again.rst``, and those of earlier
+ECOs in ``runs/r14_revision_b.rst`` and ``runs/r16_drain_turns.rst``.
 
 .. table:: Revision B against revision A (flow timing at SS)
 
    ================================ ============ ============ ============ ============
-   Figure                           bank A (R5)  bank B (E2)  top A (T29)  top B (E6)
+   Figure                           bank A (R5)  bank B (E7)  top A (T29)  top B (E8)
    ================================ ============ ============ ============ ============
    clk period (ps)                  1000         952          1000         952
    Setup WNS before the ECO (ps)                 -17.2                     -18.2
-   Setup WNS after (ps)             +30.8        +5.9         +18.4        +5.5
+   Setup WNS after (ps)             +30.8        +6.7         +18.4        +5.2
    Hold (ps)                        +8.2         +8.2         +11.5        +11.5
-   Instances touched                             29 (0.09%)                237 (0.17%)
+   Instances touched                             47 (0.14%)                240 (0.17%)
    ================================ ============ ============ ============ ============
 
 On the layout of T21 the top's ECO (E3) had started 3.4 ps short and

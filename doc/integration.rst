@@ -22,9 +22,14 @@ Revision A runs ``clk`` at 1.0 GHz. Revision B runs it at 1.05 GHz
 (952 ps) and was made by a timing ECO on revision A's routed layouts, so
 both revisions share outline, pins, abstract, clock tree and logic
 (section 8). Every figure below names the run or the file that gave it.
-The sign-off runs are B9 (bank, revision A), V9 (top, revision A), BB3
-(bank, revision B) and VB3 (top, revision B), all of which end in SIGNOFF
-PASS (``runs/index.rst``). They judge the layouts R5, T29, E2 and E6.
+The sign-off runs are B9 (bank, revision A), V9 (top, revision A), BB6
+(bank, revision B) and VB6 (top, revision B), all of which end in SIGNOFF
+PASS (``runs/index.rst``). They judge the layouts R5, T29, E7 and E8.
+Power and static drop rest on the bench's workload run, which since B9
+and V9 also measures two one-bank streams of 96 batches and runs 11,794
+cycles instead of 6,487 (``runs/r22_one_bank_rate.rst``). Its average
+activity is lower, and so are the power and drop figures of BB6 and VB6
+and those of revision A that name B15 and V16.
 
 The main figures of each level and revision are listed below. Slack is
 the worst of the ``func`` mode, setup at the slow corner (SS) and hold at
@@ -34,21 +39,24 @@ workload run.
 .. table:: Main figures
 
    =============================== ============ ============ ============ ============
-   Figure                          bank A (B9)  bank B (BB3) top A (V9)   top B (VB3)
+   Figure                          bank A (B9)  bank B (BB6) top A (V9)   top B (VB6)
    =============================== ============ ============ ============ ============
-   Layout                          R5           E2           T29          E6
+   Layout                          R5           E7           T29          E8
    Die (um)                        138.024 x    138.024 x    711.18 x     711.18 x
                                    115.56       115.56       355.59       355.59
    ``clk`` period (ps)             1,000        952          1,000        952
-   Setup slack, SS (ps)            +42.4        +12.3        +25.4        +11.3
+   Setup slack, SS (ps)            +42.4        +15.9        +25.4        +12.1
    Hold slack, FF (ps)             +6.9         +6.2         +11.3        +11.3
-   Power, typical (mW)             49.0         50.8         459.0        477.0
-   Placed cells (own)              31,707       31,707       131,976      131,999
+   Power, typical, earlier         49.0                      459.0
+   workload (mW)
+   Power, typical, present         47.6 (B15)   49.4         435.4 (V16)  452.2
+   workload (mW)
+   Placed cells (own)              31,707       31,707       131,976      131,994
    Registers (own)                 8,881        8,881        19,677       19,677
    =============================== ============ ============ ============ ============
 
 The power of the top includes its eight banks, each counted with the
-power of its own run (V9, VB3).
+power of its own run (V9, V16, VB6).
 
 2. Pins
 =======
@@ -199,7 +207,7 @@ tracks of the strip free for its buses.
 The drop figures of the top assume the chip's supply bumps below, which
 ``flow/occ_validator/bumps.py`` places on the routed top's M9 straps and
 writes to ``signoff/occ_validator.bumps.toml``. The bank's drop is taken
-with ideal supplies on its 21 M6 pin straps of each net (B9, BB3).
+with ideal supplies on its 21 M6 pin straps of each net (B9, BB6).
 
 .. table:: Supply bump grid of the top
 
@@ -213,7 +221,7 @@ with ideal supplies on its 21 M6 pin straps of each net (B9, BB3).
    Feed                           every M9 strap of its net wholly under the pad
                                   (three), in 2 um boxes along the pad
    Bumps                          162 ``VDD``, 136 ``VSS``
-   Feed points                    3,888 ``VDD``, 3,264 ``VSS`` (V9, VB3)
+   Feed points                    3,888 ``VDD``, 3,264 ``VSS`` (V9, VB6)
    ============================== ==================================================
 
 A sparser bump grid, or bumps that miss the M9 straps, raises the top's
@@ -226,8 +234,9 @@ straps move.
 The static drop limit is 2.5% of the 0.7 V supply on each rail, shared as
 1.0% inside a bank (``signoff/occ_bank.limits.toml``) and 1.5% above it
 (``signoff/occ_validator.limits.toml``). The measured worst drops are
-listed below. The sum is that of the worst bank node and the worst top
-node, as the targets script adds them (``runs/r16_drain_turns.rst``).
+listed below, on the bench's present workload run. The sum is that of
+the worst bank node and the worst top node, as the target script adds
+them (``runs/r23_revision_b_again.rst``).
 
 .. table:: Static drop
 
@@ -235,20 +244,25 @@ node, as the targets script adds them (``runs/r16_drain_turns.rst``).
    Level      Rail   Share  Revision A        Revision B
    ========== ====== ====== ================= =================
    bank       VDD    1.0%   0.62%, 4.37 mV    0.65%, 4.54 mV
-                            (B9)              (BB3)
+                            (B16)             (BB6)
    bank       VSS    1.0%   0.57%, 3.96 mV    0.59%, 4.11 mV
-                            (B9)              (BB3)
-   top        VDD    1.5%   1.26%, 8.79 mV    1.32%, 9.24 mV
-                            (V9)              (VB3)
-   top        VSS    1.5%   1.21%, 8.50 mV    1.28%, 8.93 mV
-                            (V9)              (VB3)
-   both       VDD    2.5%   1.88%             1.97%
-   both       VSS    2.5%   1.78%             1.86%
+                            (B16)             (BB6)
+   top        VDD    1.5%   0.92%, 6.42 mV    0.96%, 6.74 mV
+                            (V16)             (VB6)
+   top        VSS    1.5%   1.03%, 7.24 mV    1.09%, 7.60 mV
+                            (V16)             (VB6)
+   both       VDD    2.5%   1.54%             1.61%
+   both       VSS    2.5%   1.60%             1.67%
    ========== ====== ====== ================= =================
 
-The top's worst ``VDD`` node lies in the strip's lowest rows, next to the
-north banks, and its worst ``VSS`` node at a clock buffer of the spine in
-the middle of the strip (V9, VB3). Both drops rest on the memories' power (section 7).
+The top's worst ``VDD`` node lies at a leaf buffer of the clock tree in
+the strip's lowest rows, east of the middle, and its worst ``VSS`` node at a clock buffer of
+the spine in the middle of the strip (V16, VB6). The earlier workload
+run, whose one-bank streams took about 30% of its cycles against about
+60% now, gave the top 1.26% and 1.21% at revision A (V9) and 1.32% and
+1.28% at revision B (VB3), and both levels 1.88% and 1.78%, and 1.97% and
+1.86%; those figures stay the better estimate of a busy block. Both
+drops rest on the memories' power (section 7).
 
 4. Clocks
 =========
@@ -329,14 +343,14 @@ registers about them are listed below.
    Clock         Port     Run       SS (ps)  TT (ps)  FF (ps)  Worst off
                  regs                                          mean, SS
    ============= ======== ========= ======== ======== ======== ============
-   bank ``clk``  1,867    B9, BB3   298.7    209.5    159.1    8.3 ps
-   top ``clk``   4,160    V9, VB3   856.1    624.5    488.6    20.0 ps
-   ``reg_clk``   78       V9, VB3   79.5     56.0     42.6     0.6 ps
+   bank ``clk``  1,867    B9, BB6   298.7    209.5    159.1    8.3 ps
+   top ``clk``   4,160    V9, VB6   856.1    624.5    488.6    20.0 ps
+   ``reg_clk``   78       V9, VB6   79.5     56.0     42.6     0.6 ps
    ============= ======== ========= ======== ======== ======== ============
 
 Sign-off allows each port register 50 ps off the mean at 1.0 GHz and
-47.6 ps at 952 ps (V9, VB3). The skew of the bank's own tree is 35.3 ps
-(B9, BB3) and that of the top's 46.5 ps (V9) and 46.4 ps (VB3).
+47.6 ps at 952 ps (V9, VB6). The skew of the bank's own tree is 35.3 ps
+(B9, BB6) and that of the top's 46.5 ps (V9) and 46.4 ps (VB6).
 
 The outside shares are listed below. Each input is driven by a
 ``BUFx4_ASAP7_75t_R`` in the constraints. Minimum delays are 0 for every
@@ -388,7 +402,7 @@ taken at the 138th. The two resets may assert
 and end in any order (section 10.3). Each reset input is timed to the
 asynchronous pins of its synchronizer within one period of its own clock,
 with 484.2 ps of recovery slack at SS for ``rst_n`` (V9) and 436.3 ps
-(VB3). Inside ``occ_validator`` the bank's ``rst_n`` is a synchronous
+(VB6). Inside ``occ_validator`` the bank's ``rst_n`` is a synchronous
 input, driven by a register pipeline of the top (design specification,
 section 5).
 
@@ -474,7 +488,7 @@ it and are therefore estimates at every corner.
   the staging memory's clock pin, B9).
 * The bank's slow and fast Liberty views, in as far as their arcs or
   their minimum period come from such paths, and so the top's timing,
-  which reads those views (V9, VB3).
+  which reads those views (V9, VB6).
 * Power: 39.7 mW of the bank's 49.0 mW is memory power (B9), taken from
   the typical view and the per-macro figures of the bank's limits (1.5 mW
   for each ``fakeregfile_128x64`` and 3 mW for each ``fakeram7_64x256``).
@@ -497,43 +511,52 @@ constraints of both levels (``eco/revb/clock_period.patch``). RTL, bench,
 (``eco/README.rst``). The layout change is a timing ECO on a copy of each
 level's routed database after revision A's repair, the bank first
 (``tools/revb.mk``). It keeps every clock net and its driver, rebuilds no
-logic and copies no register, and sizes, swaps threshold voltages, swaps
-pins, buffers and moves cells only. The differences are listed below.
+logic, swaps no pins, clones no gates and copies no register, and sizes,
+swaps threshold voltages, buffers and moves cells only. The differences
+are listed below.
 
 .. table:: Revision B against revision A
 
    ================================= =================== ===================
    Item                              Bank                Top
    ================================= =================== ===================
-   ``clk`` period                    952 ps (BB3)        952 ps (VB3)
-   Setup slack, SS, before the ECO   -17.2 ps (E2)       -18.2 ps (E6)
-   Setup slack, SS, signed off       +12.3 ps (BB3)      +11.3 ps (VB3)
-   Cells added                       0                   23
+   ``clk`` period                    952 ps (BB6)        952 ps (VB6)
+   Setup slack, SS, before the ECO   -17.2 ps (E7)       -18.2 ps (E8)
+   Setup slack, SS, signed off       +15.9 ps (BB6)      +12.1 ps (VB6)
+   Cells added                       0                   18
    Cells removed                     0                   0
-   Cells resized                     8                   174
-   Cells moved                       25                  48
-   Instances touched                 29 of 33,697        237 of 138,673
-                                     (0.09%)             (0.17%)
-   Nets rerouted                     137 (BB3)           1,412 (VB3)
-   Ports, logic, clock tree, pins,   0 changes (BB3)     0 changes (VB3)
+   Cells resized                     9                   177
+   Cells moved                       42                  41
+   Sum of the four, against the      51 of 1,347 (BB6)   236 of 5,546 (VB6)
+   locked bound
+   Instances with pins rewired       0                   13
+   Pin swaps                         0                   0
+   Instances touched, each once      47 of 33,697        240 of 138,673
+                                     (0.14%, E7)         (0.17%, E8)
+   Nets rerouted                     157 (BB6)           1,074 (VB6)
+   Ports, logic, clock tree, pins,   0 changes (BB6)     0 changes (VB6)
    pin order, outline
-   Minimum period of ``clk`` pin,    969.3 to 946.2 ps   970.5 to 945.6 ps
+   Minimum period of ``clk`` pin,    969.3 to 945.3 ps   970.5 to 944.1 ps
    slow view
    ================================= =================== ===================
 
-The counts are taken against the start database, with fillers left out,
-and each instance is counted once (``revb_touched.rpt`` of each level,
-equal to the frozen figures of BB3 and VB3). The bound is 4% of each
-level's instances. The LEF views of both revisions are identical. The
-smallest margin of revision B is the minimum period at the banks' clock
-pins, 5.8 ps at SS (VB3), where revision A keeps 30.7 ps (V9).
+The four counts are sign-off's frozen figures against revision A's final
+layout, fillers left out, and an instance both resized and moved counts
+twice in their sum, which the locked limits bound at 4% of each level's
+instances. The ECO's own count (``revb_touched.rpt`` of each level) takes
+each instance once, and also counts the instances whose pin connections
+changed: at the top these are the loads of the 18 new buffers. The target
+script holds that count to 4% with no pin swap. The LEF views of both
+revisions are identical. The smallest margin of revision B is the minimum
+period at the banks' clock pins, 6.7 ps at SS (VB6), where revision A
+keeps 30.7 ps (V9).
 
 8.2 ECO rounds
 --------------
 
 Each ECO works in rounds of limit repair, setup repair, routing and
 extraction, and keeps a round only if it makes timing no worse. The rounds
-of E2 and E6 are listed below, with the repairs that each made as the ECO
+of E7 and E8 are listed below, with the repairs that each made as the ECO
 log gives them and the flow's setup slack after the round.
 
 .. table:: ECO rounds of revision B
@@ -541,20 +564,21 @@ log gives them and the flow's setup slack after the round.
    ===== ===== ================================================ ========== ======
    ECO   Round Repairs                                          Setup (ps) Kept
    ===== ===== ================================================ ========== ======
-   E2    1     8 cells resized (3 up, 3 down, 2 threshold       +5.9       yes
-               swaps), 2 pin swaps
-   E6    1     16 cells resized and 1 buffer for the limits,    +5.4       yes
-               157 resized (13 up, 80 down, 64 threshold
-               swaps), 2 buffers and 12 pin swaps for setup,
-               1 repeater and 17 buffers on wires after routing
-   E6    2     4 cells resized for the limits, 3 buffers on     +5.5       yes
+   E7    1     9 cells resized (4 up, 4 down, 1 threshold       +6.8       yes
+               swap)
+   E8    1     16 cells resized and 1 buffer for the limits,    +5.5       yes
+               161 resized for setup (18 up, 85 down, 58
+               threshold swaps), 1 repeater and 17 buffers on
                wires after routing
+   E8    2-4   4 cells resized for the limits, each round                  no
    ===== ===== ================================================ ========== ======
 
 The hold repair of each round found nothing to mend, and hold stayed at
-+8.1 ps (E2) and +11.5 ps (E6) by the flow's timing. Earlier ECO runs on
-older layouts of the top touched 54 (E3), 71 (E4) and 47 (E5) instances
-(``runs/r14_revision_b.rst``, ``runs/r16_drain_turns.rst``).
++8.2 ps (E7) and +11.5 ps (E8) by the flow's timing. Release 1.0 holds the
+earlier ECOs E2 and E6, which also swapped pins (2 and 12) and touched 29
+and 237 instances. Earlier ECO runs on older layouts of the top touched
+54 (E3), 71 (E4) and 47 (E5) instances (``runs/r14_revision_b.rst``,
+``runs/r16_drain_turns.rst``, ``runs/r23_revision_b_again.rst``).
 
 8.3 Equivalence
 ---------------
@@ -569,7 +593,7 @@ on both revision B netlists (section 6.2).
 .. table:: Equivalence of revision B
 
    ===================== ============ ============
-   Proved equal          Bank (BB3)   Top (VB3)
+   Proved equal          Bank (BB6)   Top (VB6)
    ===================== ============ ============
    Outputs               625          1,242
    Register next states  8,881        19,677
