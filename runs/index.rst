@@ -52,7 +52,10 @@ whole runs, B14 and B16 the bank's whole runs on R5 after the bench's
 change (B14 failed its record check on power alone), and V16 the top's
 whole run on T29, which recorded the top's power on the new workload; B15 and V15 ran ``--only power,ir`` and have no row,
 nor have FL11 and FL12, the flat timing runs of revisions B and A
-(``r23_revision_b_again.rst``). R5 and T22 are R4 and T21 built
+(``r23_revision_b_again.rst``). B17, V17, BB7 and VB7 are one whole
+``make signoff`` of ``67ee01a`` from a clean checkout, on layouts equal
+to R5, T29, E7 and E8, and FL13 and FL14 its flat timing runs at
+revisions A and B (``r24_release_run.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -170,6 +173,10 @@ timing run and has no row.
    VB6 947fded occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
    B16 947fded occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
    V16 947fded occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   B17 67ee01a occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V17 67ee01a occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   BB7 67ee01a occ_bank      sign-off   +15.9 0       +6.2  0        0   31,707  5,455.5
+   VB7 67ee01a occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -232,3 +239,6 @@ The records:
   (E7, E8), its whole runs with the locked revision B limits (BB6, VB6),
   revision A's runs on the new workload (B14 to B16, V15, V16), and the
   own checks of both revisions.
+* ``r24_release_run.rst``: one whole ``make signoff`` of ``67ee01a`` from a
+  clean checkout (B17, V17, BB7, VB7), its own checks at both revisions and
+  the hand-off read-back.

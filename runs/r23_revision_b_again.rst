@@ -233,9 +233,11 @@ revision A passes on both levels.
 5. Not done
 ===========
 
-* No single ``make signoff`` has run on this tree from a clean checkout.
-  Its parts ran one by one on one build, as listed above, with the record
-  file of commit ``947fded`` and the top's power recorded by V16 after it.
+* No single ``make signoff`` ran in this record. Its parts ran one by one
+  on one build, as listed above, with the record file of commit
+  ``947fded`` and the top's power recorded by V16 after it. The whole run
+  from a clean checkout came after, on ``67ee01a``
+  (``r24_release_run.rst``).
 * The power and drop figures of every run in this record rest on the new
   workload, whose one-bank streams lower the activity; the earlier
   figures (V11, VB5) stay the better estimate of a busy block.
