@@ -411,7 +411,12 @@ Outside resets, with ``clk`` at its rated period, ``reg_ack`` rises at most
 five ``reg_clk`` cycles after ``reg_req`` rises when ``reg_ack`` has been
 low for three ``reg_clk`` cycles or more, and at most eight when
 ``reg_req`` rises sooner, since the ``clk`` side first drops the
-acknowledge of the previous access. Both bounds allow for one
+acknowledge of the previous access. After ``reg_rst_n`` ends, counting
+the cycle that begins at the first rising edge of ``reg_clk`` after the
+release as the first, these bounds hold from the third cycle. An access
+whose ``reg_req`` rises in the first or second cycle takes at most seven
+cycles, because the ``reg_clk`` side of the port stays in reset through
+the third rising edge after the release. Every bound allows for one
 synchronizer stage that settles an edge late.
 
 9.2 Register map

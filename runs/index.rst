@@ -55,7 +55,9 @@ nor have FL11 and FL12, the flat timing runs of revisions B and A
 (``r23_revision_b_again.rst``). B17, V17, BB7 and VB7 are one whole
 ``make signoff`` of ``67ee01a`` from a clean checkout, on layouts equal
 to R5, T29, E7 and E8, and FL13 and FL14 its flat timing runs at
-revisions A and B (``r24_release_run.rst``). R5 and T22 are R4 and T21 built
+revisions A and B (``r24_release_run.rst``). The scratch simulation of
+the register access bound after ``reg_rst_n`` is not a layout or sign-off
+run and has no row (``r25_register_bound_after_reset.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -242,3 +244,6 @@ The records:
 * ``r24_release_run.rst``: one whole ``make signoff`` of ``67ee01a`` from a
   clean checkout (B17, V17, BB7, VB7), its own checks at both revisions and
   the hand-off read-back.
+* ``r25_register_bound_after_reset.rst``: the register access bound in the
+  first two ``reg_clk`` cycles after ``reg_rst_n`` ends, from a scratch
+  simulation of the register port.
