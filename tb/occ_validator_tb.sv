@@ -249,6 +249,17 @@ module occ_validator_tb;
   longint        status_seen_cycle [int];
   longint        stamp_seen_cycle  [int];
 
+  // Turns of the response port (interface specification 7.3: when a status
+  // flit and read flits both wait, they alternate). While turn_watch is set,
+  // turn_tags holds the tags of status flits that the bench knows to be
+  // waiting: their batches were decided long before trsp_ready rose. Until
+  // the last of them has passed, no two read flits may pass in a row.
+  bit            turn_watch;
+  bit            turn_tags [int];
+  bit            turn_last_read;
+  int            turn_reads;
+  string         turn_order;
+
   always @(posedge clk) begin
     cycle++;
     model.cycle = cycle;
@@ -358,6 +369,22 @@ module occ_validator_tb;
         else if (trsp_data[SB_KIND +: 2] == RSP_STAMP)
           stamp_seen_cycle[int'(trsp_data[SB_TAG +: 16])] = cycle;
         model.response(trsp_data, cycle);
+        if (turn_watch) begin
+          if (trsp_data[SB_KIND +: 2] == RSP_STATUS) begin
+            turn_tags.delete(int'(trsp_data[SB_TAG +: 16]));
+            turn_last_read = 1'b0;
+            turn_order = {turn_order, "S"};
+          end else begin
+            if (turn_tags.size() > 0) begin
+              if (turn_last_read)
+                fail($sformatf("trsp_ turns: a second read flit in a row while %0d status flits waited (order so far %s)",
+                               turn_tags.size(), turn_order));
+              turn_reads++;
+            end
+            turn_last_read = 1'b1;
+            turn_order = {turn_order, trsp_data[SB_KIND +: 2] == RSP_STAMP ? "T" : "D"};
+          end
+        end
         last_progress = cycle;
       end
 
@@ -1305,6 +1332,53 @@ module occ_validator_tb;
                 $sformatf("drain probe bank %0d, %0d fillers: stamp of the draining line is not its new version", bank, fillers));
   endtask
 
+  // Status flits and an eight-line read stream held together behind trsp_
+  // until every batch is decided and the first data lines have arrived,
+  // then let go with trsp_ready high in every cycle. The flit held at the
+  // port through the stall is the read's stamp when the read goes first,
+  // and the first status flit otherwise.
+  task automatic response_turns(bit read_first, int batches, int base);
+    logic [15:0] tag, read_tag;
+    address_t lines [$];
+    wait_quiet();
+    turn_tags.delete();
+    trsp_stall = 1'b1;
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_in_bank(i, base + i));
+    if (read_first) begin
+      send_read(lines, 0, read_tag);
+      wait_sent();
+      wait_cycles(100);
+    end
+    for (int k = 0; k < batches; k++) begin
+      send_write(none, '{line_in_bank(k % 8, base + 16 + k)}, 0, tag);
+      turn_tags[int'(tag)] = 1'b1;
+    end
+    wait_sent();
+    if (!read_first) begin
+      wait_cycles(100);
+      send_read(lines, 0, read_tag);
+      wait_sent();
+    end
+    // Every batch's last flit was accepted at least 200 cycles ago, far
+    // beyond the decision latency of section 7.2, so each status flit waits.
+    wait_cycles(200);
+    expect_true(trsp_valid === 1'b1 && trsp_data[SB_KIND +: 2] == (read_first ? RSP_STAMP : RSP_STATUS),
+                $sformatf("trsp_ turns: the flit held through the stall is not the %s", read_first ? "stamp" : "first status"));
+    turn_last_read = 1'b0;
+    turn_reads = 0;
+    turn_order = "";
+    turn_watch = 1'b1;
+    trsp_stall = 1'b0;
+    wait_quiet();
+    turn_watch = 1'b0;
+    $display("trsp_ turns, %s first, %0d status flits: order %s, %0d read flits passed while a status waited",
+             read_first ? "read" : "status", batches, turn_order, turn_reads);
+    expect_true(turn_tags.size() == 0, "trsp_ turns: status flits missing after the stall");
+    expect_true(turn_reads >= batches - 1,
+                $sformatf("trsp_ turns: only %0d read flits passed while a status waited", turn_reads));
+  endtask
+
   task automatic test_reads();
     logic [15:0] tag, read_tag;
     address_t lines [$];
@@ -1394,6 +1468,10 @@ module occ_validator_tb;
       drain_probe(0, fillers, fillers == 30 ? 160 : 40);
     for (int bank = 1; bank < 8; bank++)
       drain_probe(bank, 25, 40);
+
+    // Status flits and a read stream that wait together take turns
+    response_turns(1'b1, 4, 3800);
+    response_turns(1'b0, 4, 3840);
   endtask
 
   // ==========================================================================
