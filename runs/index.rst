@@ -57,7 +57,13 @@ nor have FL11 and FL12, the flat timing runs of revisions B and A
 to R5, T29, E7 and E8, and FL13 and FL14 its flat timing runs at
 revisions A and B (``r24_release_run.rst``). The scratch simulation of
 the register access bound after ``reg_rst_n`` is not a layout or sign-off
-run and has no row (``r25_register_bound_after_reset.rst``). R5 and T22 are R4 and T21 built
+run and has no row (``r25_register_bound_after_reset.rst``). M3 (the
+new bench part with coverage and mutants, ``--only``) and M4 (the bench
+on a scratch copy with a response port fault put in by hand) are bench
+runs without rows; B18, V18, BB8 and VB8 are one whole ``make signoff``
+of ``ec5443d`` from a clean checkout, on layouts equal to R5, T29, E7 and
+E8, and FL15 and FL16 its flat timing runs at revisions A and B
+(``r26_response_turns.rst``). R5 and T22 are R4 and T21 built
 again from a clean checkout on another machine (commit ``eaf743f``, whose
 flow inputs are those of ``24e97b9``), and B7 the bank's whole run on R5;
 FL4 (T22 and R5) has no row. T23 is a scratch copy of T22 with one change
@@ -179,6 +185,10 @@ timing run and has no row.
    V17 67ee01a occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
    BB7 67ee01a occ_bank      sign-off   +15.9 0       +6.2  0        0   31,707  5,455.5
    VB7 67ee01a occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
+   B18 ec5443d occ_bank      sign-off   +42.4 0       +6.9  0        0   31,707  5,455.4
+   V18 ec5443d occ_validator sign-off   +25.4 0       +11.3 3        0   131,976 18,305
+   BB8 ec5443d occ_bank      sign-off   +15.9 0       +6.2  0        0   31,707  5,455.5
+   VB8 ec5443d occ_validator sign-off   +12.1 0       +11.3 3        0   131,994 18,308
    === ======= ============= ========== ===== ======= ===== ======== === ======= ==========
 
 The records:
@@ -247,3 +257,7 @@ The records:
 * ``r25_register_bound_after_reset.rst``: the register access bound in the
   first two ``reg_clk`` cycles after ``reg_rst_n`` ends, from a scratch
   simulation of the register port.
+* ``r26_response_turns.rst``: the bench's check of the response port's
+  turns between status and read flits, seen to fail on a port that never
+  prefers status (M3, M4), and one whole ``make signoff`` of ``ec5443d``
+  from a clean checkout (B18, V18, BB8, VB8).
